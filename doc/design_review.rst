@@ -1,0 +1,172 @@
+Savu-TF design review
+=====================
+
+The plan was reviewed against the requirements before design work began. Each
+finding was shown by working a concrete case through the plan, by reading and
+arithmetic. Findings R1 to R11 come from the first review, and the plan was
+corrected for each. S1 to S3 come from a second review of the corrected plan,
+and their fixes are specified in the Savu-TF interface.
+
+A finding is closed when the run that covers it exists and passes. Bench runs
+are named by their `test` argument. Until then the status is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The filter compared a new candidate with kept entries only. A (score 5)
+       is kept, B (3) shares four planes with A and clears it, and C (8)
+       shares four planes with A alone and is kept. The output is {B, C}, but
+       {B} with the plane-0 hits in the other order.
+     - high
+     - Pairwise rule on score, then seed index. Every windowed candidate is
+       marked seen and compared with every seen entry, kept or not, in one
+       cycle.
+     - `test=dup` in both arrival orders and with ties, `test=random`
+       against the pairwise model
+     - planned
+   * - R2
+     - A bin bucket was freed at dispatch while its transfer still read it.
+       With the ring full, links wrote bucket t + 32 into addresses not yet
+       read, so engines got foreign hits and a read met a write.
+     - high
+     - A bucket is freed in the cycle after its last read address is
+       captured. A link writes bucket t only while (t − base) mod 2^16 < 32.
+     - `test=stall` with the ring held full by a stalled track link, and an
+       assertion on bin writes during a transfer
+     - planned
+   * - R3
+     - One kept vector served four store regions. A short bucket waiting
+       about 90 cycles for another engine's full bucket had its kept bits
+       overwritten by its engine's next bucket.
+     - high
+     - A kept vector for each store region, copied at the bucket's last
+       decision. The filter stalls only when all four regions are held.
+     - `test=stall` with mixed bucket sizes across engines and long
+       track-link stalls
+     - planned
+   * - R4
+     - There was no coarse-time base after a reset or at the 16-bit wrap.
+       After `rst_n` in mid-traffic, or with markers near 40,000 against a
+       base of 0, hits were misfiled or the ring stepped through empty
+       buckets or deadlocked.
+     - high
+     - Words are dropped until each link's first marker, the base is the
+       earliest first marker, times compare modulo 2^16, and bad markers are
+       link errors.
+     - `test=edges` (wrap from 65,500, late link, bad markers), main reset
+       in mid-traffic in `test=resets`
+     - planned
+   * - R5
+     - After `rst_n` alone, buckets reached the engines within about 13
+       cycles while the image returned after 10 to 25, so they ran with
+       default settings. `reg_rst_n` asserted just before the capturing edge
+       mixed old and default image bits.
+     - high
+     - An image-valid flag holds the links and dispatcher in reset until the
+       first capture. Image, toggle and status snapshot registers take a
+       synchronous reset.
+     - `test=resets`: each reset alone and both, at minimum length, from a
+       random state, in every cycle of a transfer
+     - planned
+   * - R6
+     - Neither level met 52% in the drawn floorplan. Engines of 1,256 x 790
+       µm came out at 59% and the top at 41%.
+     - high
+     - Engines of about 1,276 x 888 µm, E1 flush with the keep-out, spine
+       channels with pin-side logic only, the rest in the southeast bay.
+     - utilization script at both levels, global route without overflow in
+       the spine channels
+     - planned
+   * - R7
+     - The 120-cycle budget left out the queue's read latency. Loading and
+       then seeding took 49 + 2 + 64 + 6 = 121 cycles.
+     - medium
+     - The first seed issues in the cycle of the last queue read, which
+       gives 118 cycles.
+     - `test=full` prints `engine_bucket_cycles`, held at 120 by a goal
+     - planned
+   * - R8
+     - One 32-bit header could not hold six counts of 0 to 8 (24 bits) and
+       the 12-bit coarse time.
+     - medium
+     - The header carries the coarse time and an empty-plane mask. Bit 31 of
+       a hit word marks the last hit of its plane.
+     - `test=edges` with empty, one-hit and full planes
+     - planned
+   * - R9
+     - Early loading let the next bucket's context reach the last seeds of
+       the previous one. Its last records took the next coarse time, and
+       after a register write the new fractions and windows.
+     - medium
+     - Bucket context in two banks, with a bank bit on every seed.
+       Configuration is sampled when a bucket's first seed issues.
+     - `test=config`, changing fractions and windows between buckets under
+       load
+     - planned
+   * - R10
+     - Registered valid and ready on the track bus lost records. The merger
+       lowered ready three edges after `trk_last`, and up to three records
+       in flight arrived after it had switched engines.
+     - medium
+     - A four-entry FIFO per engine at the merger, with `trk_credit`
+       returned on each pop in place of ready.
+     - `test=stall` with random track-link stalls and finished buckets in
+       every engine
+     - planned
+   * - R11
+     - Functional traffic corrupted the port-B BIST pass. A hit written
+       through port A made a good macro fail, and the macros allow no
+       operation around a change of `BIST_EN`.
+     - medium
+     - In BIST mode the links are not ready and the rest is idle. `BIST_EN`
+       stays high on both ports for the whole run, with `BIST_MEN` low on
+       the port not under test.
+     - `test=bist` with link traffic offered throughout, on the RTL and the
+       netlist
+     - planned
+   * - S1
+     - A plane without hits could hang the block. With base 100 and every
+       link at marker 100, plane 3 silent until 140 and the others at 132
+       and stalled, a marker 140 held by the ring window would keep bucket
+       100 from ever closing.
+     - high
+     - A marker is always taken, whatever the ring holds, and only hits
+       stall. Links with no hits must still send markers.
+     - `test=edges`, silent plane case
+     - planned
+   * - S2
+     - A synchronous reset taken from an asynchronously asserted reset could
+       tear the image. `reg_rst_n` asserted in the setup window of an edge
+       cleared the toggle and some image bits at one edge and the rest at
+       the next, and the main domain captured a mix.
+     - high
+     - Image, toggle and status snapshot registers, and what feeds them,
+       take a reset asserted and released through two flops of their own
+       clock.
+     - `test=resets` with `reg_rst_n` alone at every phase of an image
+       transfer, and the crossings check
+     - planned
+   * - S3
+     - Two context banks were too few when an empty bucket followed one
+       still in the pipeline. With A, B, C queued and B empty, C's header
+       took A's bank while A's last seeds were in flight, and A's last
+       record got C's coarse time and region.
+     - medium
+     - A header is loaded into a bank only after the last seed that used it
+       has been decided and its record and kept vector written. The loader
+       stalls until then.
+     - `test=stall`, an empty bucket between full buckets into one engine
+     - planned
+
+The first review also noted that the macros' input hold times reach about
+1 ns at the slow corner. This is not a fault of the plan. Area for hold delay
+is left beside the macro pins, as described in the Savu-TF plan, section
+"Memories".

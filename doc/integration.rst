@@ -1,0 +1,180 @@
+Savu-TF integration notes
+=========================
+
+Savu-TF is placed in the chip as one hard block, the top `savu_tf`, with its
+four engine partitions `savu_engine` already inside. The outline is a 3:2
+rectangle of about 3,245 x 2,164 µm with a keep-out at the northeast corner
+for the chip's process and temperature monitor. The outline is an estimate
+until it is derived again from the first synthesis. The ports and registers
+are specified in the Savu-TF interface, and the floorplan and budgets are
+derived in the Savu-TF plan.
+
+No view has been built yet, and no figure below is measured.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Notes
+     - Status
+   * - GDS
+     - engine, top
+     - top merged with the four engines
+     - not yet available
+   * - LEF
+     - engine, top
+     - no obstruction over the keep-out
+     - not yet available
+   * - Liberty
+     - engine, top
+     - one a corner, slow (1.08 V, 125 °C) and fast (1.32 V, −40 °C)
+     - not yet available
+   * - netlist
+     - engine, top
+     - with scan chains stitched
+     - not yet available
+   * - SPEF
+     - engine, top
+     - slow corner with maximum RC, fast corner with minimum RC
+     - not yet available
+   * - SDC
+     - engine, top
+     - one a mode: `func`, `bist`, `shift`
+     - engine written, top not yet available
+
+Flat timing across both levels with extracted parasitics, in every mode, is
+delivered with the views. It has not been run yet.
+
+Budgets
+-------
+
+The top's port budgets assume the chip's circuits described in the Savu-TF
+plan, section "Timing budgets". The hit link receivers adjoin the west edge
+and get 3.3 ns outside. The track link's serializer is adjacent to the east
+edge and gets 2.6 ns. Register and test pins get 40% of their clock's period
+outside, and every port gets 40% of the `scan_clk` period in shift mode. We
+time the inputs as driven by `sg13g2_buf_2` (clock pins by `sg13g2_buf_8`)
+and every output with a 20 fF load. Every clock carries 0.22 ns setup and
+0.05 ns hold uncertainty and 5% OCV.
+
+Inside the block, every engine port is registered on both sides. The engine
+keeps 40% of the `clk` period (2.963 ns) for each port path and the top takes
+the other 60% (4.444 ns) for its wiring. The engine's Liberty view holds its
+side of these paths.
+
+Clocks
+------
+
+The block has three clock pins on its south edge. `clk` (7.407 ns) and
+`reg_clk` (50 ns) run in functional and BIST modes and are asynchronous to
+each other. `scan_clk` (40 ns) runs only in shift mode, where it replaces
+both through the clock muxes inside the block.
+
+The top's clock tree drives the engines' `clk` pins. The engine's timing
+view gives the insertion delay inside the engine, and the top's tree gives
+each engine clock pin the correspondingly earlier arrival, so that the
+registers of both levels see one clock. The chip sees only the top's clock
+pins. Insertion delay and skew at those pins are not yet available.
+
+Test access
+-----------
+
+The chip's test controller drives these pins and register fields. Their
+functions are specified in the Savu-TF interface, sections "Top ports",
+"Register map" and "Test and BIST modes".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or field
+     - Dir
+     - Use by the test controller
+   * - `test_mode`
+     - in
+     - 1 in shift mode, 0 otherwise
+   * - `scan_en`
+     - in
+     - 1 while the chains shift, 0 in functional and BIST modes
+   * - `scan_clk`
+     - in
+     - shift clock, 40 ns
+   * - `bist_mode`
+     - in
+     - 1 in BIST mode, 0 otherwise
+   * - `bist_done`
+     - out
+     - high from the end of a run until `rst_n`
+   * - `bist_fail`
+     - out
+     - valid while `bist_done` is high, 1 when any macro failed
+   * - `scan_in_top[7:0]`, `scan_out_top[7:0]`
+     - in, out
+     - the eight chains of the top logic
+   * - `scan_in_eng<k>[7:0]`, `scan_out_eng<k>[7:0]`
+     - in, out
+     - the eight chains of engine k (k = 0 to 3)
+   * - `CTRL.BIST_RUN`
+     - register
+     - a change from 0 to 1 starts a run while `bist_mode` is high
+   * - `BIST_RESULT`
+     - register
+     - fail flag of each of the 16 macros
+
+Every chain holds at most 800 flops and stays in one clock domain. The
+chain lengths are not yet available. Shift is the only scan mode that is
+timed.
+
+Mode sequences
+--------------
+
+`test_mode` and `bist_mode` change only while both `rst_n` and `reg_rst_n`
+are low, and they are never high together. A reset is held for at least
+8 `reg_clk` cycles (400 ns) with both `clk` and `reg_clk` running.
+
+A BIST run goes as follows:
+
+#. Assert both resets, set `bist_mode` to 1, and release the resets after at
+   least 8 `reg_clk` cycles.
+#. Write `CTRL` with `BIST_RUN` set.
+#. Wait for `bist_done`. The run takes about 5,250 `clk` cycles from the
+   write's `reg_ack` (estimate), against a limit of 8,000.
+#. Read `bist_fail`, and `BIST_RESULT` for the failing macro.
+#. Assert both resets, set `bist_mode` to 0, and release them. BIST destroys
+   the memory contents, so this reset is needed before functional use.
+
+A scan shift goes as follows:
+
+#. Assert both resets and set `test_mode` to 1.
+#. Release both resets with `scan_clk` running, since every flop then runs
+   on it.
+#. Shift on `scan_clk` with `scan_en` high.
+#. Assert both resets, set `test_mode` to 0, and release them after at least
+   8 `reg_clk` cycles with `clk` and `reg_clk` running.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The macros' array supply is tied
+to VDD inside the block. The chip connects to the top's TopMetal2 straps at
+their ends on the west and east edges. Straps in the upper third of the die
+end at the keep-out and can be fed only from the west edge.
+
+The block's static drop limit of 3% counts from those strap ends. It is split
+into at most 2.0% in the top and at most 1.0% inside each engine. Both are
+checked in functional mode and in BIST mode, where all 16 macros run at once
+and draw more current than in functional use. The chip's feed should be sized
+for BIST mode. Currents and measured drops are not yet available.
+
+Keep-out
+--------
+
+The keep-out takes one fifth of the width and one third of the height at the
+northeast corner, about 649 x 721 µm at the estimated outline. It is empty on
+every layer, for the chip's process and temperature monitor. The monitor's
+wiring reaches it from the north and east edges, because the block's own
+wiring and supply straps stop at the keep-out. The track link pins lie on the
+east edge below it.

@@ -1,0 +1,515 @@
+Savu-TF plan
+============
+
+Savu-TF is the hit-to-track finder of the beam-telescope readout ASIC. It
+takes time-clustered hits from six telescope planes, sorts them into buckets
+of one coarse time, and finds the straight tracks in each bucket with four
+identical engines. The surviving tracks leave in bucket order as 64-bit
+records on one link. We build it in IHP SG13G2 at 135 MHz, with 16 SRAM
+macros, memory BIST and full scan.
+
+At the planned size an engine clears a full bucket of eight hits a plane in
+at most 120 cycles, and the four engines together retire a full bucket every
+30 cycles. Under the sustained workload of three hits a plane they retire a
+bucket every 8 cycles. What is seen at the ports and registers, and the
+exact meaning of each figure, is given in the Savu-TF interface.
+
+Most sizes below are estimates and are marked as such. They are derived
+again from the first synthesis with scan.
+
+Levels and hierarchy
+--------------------
+
+The block has two levels. The engine is hardened once and placed four times
+in the top.
+
+=========  ==============  ============================  ====================  ==================================
+Level      Module          Instances                     Signal layers         Power grid
+=========  ==============  ============================  ====================  ==================================
+top        `savu_tf`       1                             Metal1 to TopMetal1   TopMetal2 over TopMetal1 and Metal5
+partition  `savu_engine`   `u_engine0` to `u_engine3`    Metal1 to Metal5      TopMetal1 over Metal5
+=========  ==============  ============================  ====================  ==================================
+
+Both levels use the ihp-sg13g2 kit and the modes `func`, `bist` and `shift`.
+
+Clocks and modes
+----------------
+
+==========  ========  ==========  =================================================
+Clock       Period    Modes       Drives
+==========  ========  ==========  =================================================
+`clk`       7.407 ns  func, bist  links, sorter, dispatcher, engines, merger, BIST
+`reg_clk`   50 ns     func, bist  register port and register file
+`scan_clk`  40 ns     shift       every flop, through the clock muxes
+==========  ========  ==========  =================================================
+
+`clk` and `reg_clk` are asynchronous to each other, and `scan_clk` to both.
+In shift mode a clock mux (wrapper `clk_mux`) in front of each domain's tree
+replaces `clk` and `reg_clk` by `scan_clk`. The muxes are selected by
+`test_mode`, which is static. The engine has the single clock port `clk`,
+and its shift-mode constraints name the clock on that port `scan_clk`. Clock
+gates are the kit's `sg13g2_slgcp_1` behind the wrapper `clk_gate`.
+
+The modes and the values of `test_mode` and `bist_mode` in each are given in
+the Savu-TF interface, section "Test and BIST modes".
+
+Data flow
+---------
+
+A hit enters on its plane's link and is written by the bucket sorter into
+that plane's bin memory at the address {coarse time mod 32, slot}. When every
+link has sent a marker later than a bucket, the bucket closes and joins the
+dispatch queue. The dispatcher sends it to the next engine that holds a free
+credit, over that engine's own 32-bit bus, as a header word and then the hits
+plane by plane. The engine writes the words into its bucket queue, loads
+them into its hit registers and tests every seed. Its surviving records go
+back on the engine's track bus to the merger, which forwards them in
+dispatch order through the track FIFO to the track link.
+
+Top units
+~~~~~~~~~
+
+============================  =====  ==========================================================
+Unit                          Count  Function
+============================  =====  ==========================================================
+`hit_port`                    6      input register and skid buffer of one link
+`bucket_sorter`               1      last marker of each link, base, ring of 32 buckets, hit
+                                     counts per plane and bucket, drop, overflow and link error
+                                     counters
+`bin_ram`                     6      one two-port macro, written on port A and read on port B
+`dispatcher`                  1      queue of closed buckets, round-robin choice of engine, up
+                                     to four transfers over the six bin read ports, dispatch
+                                     order for the merger
+`track_merger`                1      four-entry FIFO per engine, forwarding one engine until
+                                     its `trk_last`
+`track_fifo`                  1      two two-port macros as a 256 x 64 FIFO, and the track
+                                     link's output register
+`reg_port`, `cfg_sync`        1      register file in the `reg_clk` domain, image carried to
+                                     the main domain by a toggle handshake, status snapshot
+                                     carried back
+`bist_ctrl`, `bist_collar`    1, 16  memory BIST (see BIST)
+============================  =====  ==========================================================
+
+SRAMs, clock gates, clock muxes, reset synchronizers and two-flop
+synchronizers sit behind the wrappers `sram_2p_256x32`, `sram_1p_256x64`,
+`clk_gate`, `clk_mux`, `rst_sync` and `sync_2ff`.
+
+The sorter always takes a marker, whatever the ring holds, and only hits
+stall. A plane without hits must still send markers. If the ring window could
+hold back such a marker, the oldest bucket would not close and every link
+would stall behind it.
+
+A bin bucket is freed in the cycle after the address of its last read has
+been captured, and not at dispatch.
+
+Engine units
+~~~~~~~~~~~~
+
+================  ==============================================================
+Unit              Function
+================  ==============================================================
+`bucket_queue`    word FIFO in one two-port macro, five full buckets (5 x 49 =
+                  245 of 256 words)
+`hit_loader`      loads the first plane, the last plane and then the middle
+                  planes into the hit registers, each word two cycles after its
+                  read address
+`seed_gen`        one (first, last) pair of occupied slots a cycle, first slot
+                  major, in order of seed index
+`interp`          prediction of column, row and fine time on each middle plane
+                  from an 8-bit fraction per plane
+`window_match`    per middle plane, the in-window hit with the smallest
+                  residual, the lower slot on a tie
+`scorer`          sum of the four residuals, and the drop of a seed with an
+                  empty middle plane
+`dup_filter`      the candidate list (see Duplicate filter)
+`cand_store`      one single-port macro in four regions of 64 records, one
+                  region a bucket, each with its own kept vector
+`track_out`       kept records of the oldest finished region in seed index
+                  order, one for each credit it holds
+================  ==============================================================
+
+The bucket context (coarse time, configuration snapshot, store region) is
+held in two banks, and each seed carries its bank bit. The next bucket loads
+while the last seeds of the previous one are still in the pipeline. A header
+is loaded into a bank only after the last seed that used that bank has been
+decided and its record and kept vector written. The loader stalls until
+then. Without this rule, an empty bucket between two full ones lets the third
+header take the first bucket's bank while its last seeds are in flight. The
+configuration is sampled when the first seed of a bucket issues.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+`SLOTS` is the number of hit slots per bucket and plane. It is planned at 8,
+and 6 to 8 is accepted. It sets the hit registers (6 x SLOTS x 32 bits), the
+window comparators (4 x SLOTS) and the candidate list (SLOTS² entries). All
+figures below are for `SLOTS` = 8.
+
+Engine pipeline and cycle budgets
+---------------------------------
+
+With N hits on every plane an engine makes 1 + 6N queue reads (the header
+and the hits) and tests N x N seeds. The first seed issues in the cycle of
+the last queue read, because `window_match` reads the middle-plane registers
+two stages later, just when the last word has landed. The next bucket starts
+loading as soon as the last seed has issued. From seed to decision there are
+six stages: seed select, interpolation, window compare, minimum select,
+score and filter.
+
+==============================  ===================================  ==================  =====
+Case                            Per engine (cycles)                  Four engines        Limit
+==============================  ===================================  ==================  =====
+full bucket (N = 8) alone       49 reads, the last with the first    one engine only     120
+                                seed, 63 more seeds and 6 stages:
+                                49 + 63 + 6 = 118
+full buckets, sustained         1 + 48 + 64 = 113                    113 / 4 = 28.3      30
+three hits a plane, sustained   1 + 18 + 9 = 28                      28 / 4 = 7.0        8
+==============================  ===================================  ==================  =====
+
+The sustained counts take no credit for the last read sharing its cycle with
+the first seed, and hold one cycle of margin each.
+
+The rest of the block must keep up with the sustained workload:
+
+- The dispatcher must deliver 19 words every 7 cycles (2.7 a cycle), which
+  needs at least three transfers at once.
+- The sorter takes 18 hits every 7 cycles, 0.43 a link and cycle.
+- The track link carries 3 records every 7 cycles, and 8 every 28.3 cycles
+  with full buckets.
+- The candidate store serves the filter's writes first. A full bucket writes
+  at most 64 records in 113 cycles, which leaves 49 cycles for the reads of
+  `track_out`.
+
+A bin read reaches the engine's bucket queue in 5 cycles. We count the
+edges from the one at which the bin captures the read address (edge 0):
+
+#. Edge 1 registers the read data at the bin.
+#. Edge 2 registers it in the dispatcher lane.
+#. Edge 3 registers it in a repeater at the engine's pin edge.
+#. Edge 4 registers it in the engine's input register.
+#. Edge 5 writes it into the queue.
+
+The bus is push-only. The dispatcher starts a bucket only with a credit, and
+the engine returns `bkt_credit` when it has read the bucket out of its
+queue, so no ready signal crosses the floor.
+
+Duplicate filter
+----------------
+
+Two candidates of a bucket are duplicates when they share the hit on four or
+more planes. A candidate survives when no duplicate of it has a lower score,
+or the same score and a lower seed index. The rule is pairwise, and the result
+depends only on the set of candidates.
+
+The filter keeps one list entry per seed index with six slot indices, the
+score, a seen bit and a kept bit (18 + 12 + 2 = 32 bits). Every candidate
+that passes the windows is written to the list and marked seen. In the same
+cycle it is compared with every seen entry of its bucket, kept or not:
+
+- If a seen duplicate has a score lower than or equal to the new one, the new
+  candidate is not kept.
+- Every kept duplicate with a higher score loses its kept bit.
+
+The list and the candidate input are registered, and compare, clear and write
+close in one cycle. The next candidate sees the updated list. A candidate
+that is kept on arrival writes its record to `cand_store` at its seed index.
+When the last candidate of the bucket has been decided, the kept bits are
+copied into that region's kept vector and the list is cleared.
+
+The one-cycle filter gives the pairwise result because candidates reach it
+in increasing seed index. `seed_gen` issues them in that order, and the
+pipeline neither reorders nor skips ahead. For a candidate c and any
+duplicate d there are two cases:
+
+- d arrived earlier and has the lower index. d beats c when its score is
+  lower or equal, which is the test made when c arrives.
+- d arrives later and has the higher index. d beats c only when its score
+  is strictly lower, which is the test that clears c's kept bit.
+
+Candidate c is therefore kept after the last decision if and only if no
+duplicate beats it. The comparison must include entries that have already
+lost their kept bit, because a beaten candidate still removes the worse
+duplicates that share its hits. The reference model computes the survivors
+from the pairwise rule and does not copy the filter's steps.
+
+Memories
+--------
+
+=================================  =====================================  =====  ================
+Use                                Macro                                  Count  Size (µm)
+=================================  =====================================  =====  ================
+bin memories, one a plane          `RM_IHPSG13_2P_256x32_c2_bm_bist`      6      702.83 x 136.97
+track FIFO, low and high halves    `RM_IHPSG13_2P_256x32_c2_bm_bist`      2      702.83 x 136.97
+bucket queue, one an engine        `RM_IHPSG13_2P_256x32_c2_bm_bist`      4      702.83 x 136.97
+candidate store, one an engine     `RM_IHPSG13_1P_256x64_c2_bm_bist`      4      784.48 x 118.78
+=================================  =====================================  =====  ================
+
+A bin holds 32 buckets of 8 slots (256 words). Every macro sits behind a
+wrapper and keeps its functional pins free of any BIST mux.
+
+Read data is registered in the first flop after the macro, placed at its
+pins. The slow-corner Liberty gives an access of about 5.3 ns. With 0.22 ns
+uncertainty and 5% OCV on the access (0.27 ns), 7.407 − 5.3 − 0.22 − 0.27 =
+1.62 ns is left for the wire, the flop's setup and clock skew, so nothing may
+stand between the data output and that flop.
+
+The macros' input hold times reach about 1 ns at the slow corner. Every macro
+input driven from a flop therefore needs hold delay, and area is left for it
+beside the pins. The fast view of the macros is characterized at −55 °C,
+against −40 °C for the cells, and we time hold with it as it is.
+
+Timing budgets
+--------------
+
+Every clock has 0.22 ns setup and 0.05 ns hold uncertainty, and cells and
+nets carry 5% OCV early and late. Port budgets count from the mean clock
+arrival at the port registers.
+
+=============================================  ======================================  ==============================
+Ports                                          Outside                                 Inside
+=============================================  ======================================  ==============================
+hit links, in and out                          3.3 ns (receivers adjoin)               7.407 − 3.3 = 4.107 ns
+track link, in and out                         2.6 ns (serializer adjacent)            7.407 − 2.6 = 4.807 ns
+register port                                  40% of 50 ns = 20 ns                    30 ns
+test pins on `clk` (`bist_done`, `bist_fail`)  40% of 7.407 ns = 2.963 ns              4.444 ns
+every port in shift mode                       40% of 40 ns = 16 ns                    24 ns
+engine ports, in and out                       60% of 7.407 ns = 4.444 ns in the top   40% = 2.963 ns in the engine
+=============================================  ======================================  ==============================
+
+Engine ports are registered on both sides. The top's repeater register
+stands at the engine's pin edge. Most of the top's 4.444 ns is spare, and the
+engine's 2.963 ns covers the path from its pin to its first register. The
+top's clock tree gives the engine clock pins the early arrival that the
+engine's timing view asks for, so that the engine's registers and the top's
+repeaters see one clock.
+
+Crossings between `clk` and `reg_clk`, and the asynchronous resets, are bound
+by `set_max_delay -ignore_clock_latency` of 7.4 ns with `set_false_path
+-hold`. One `clk` period is enough for the image and status data to settle
+before the toggle has passed its two synchronizer flops. A multicycle or
+false path inside one clock needs a proof or a testbench assertion.
+
+Resets
+------
+
+`rst_n` resets the main domain and `reg_rst_n` the register domain. Each is
+asserted asynchronously and released through `rst_sync`, two flops of its own
+clock. The engines take the main reset from a register pipeline at the top,
+synchronous to `clk`.
+
+The image and toggle registers of the register domain, the status snapshot
+of the main domain, and the logic that feeds them, take a reset that is
+asserted and released through two flops of their own clock. They change only
+on their own clock's edges. A reset asserted in the setup window of an edge
+therefore cannot clear the toggle and part of the image at one edge and the
+rest at the next, and the other domain cannot capture a torn word.
+
+The main domain holds an image-valid flag that `rst_n` clears and the first
+image capture sets. Until it is set the hit links and the dispatcher count as
+in reset. After either reset ends, the full image is carried to the main
+domain again, so both domains agree.
+
+Each reset must be held for at least 8 `reg_clk` cycles (400 ns) while both
+clocks run. The slowest clearing is in the register domain, where the
+synchronously asserted resets reach their registers at the third `reg_clk`
+edge (150 ns). In the main domain the status snapshot needs three `clk`
+edges and the engine reset pipeline a few more, well under one `reg_clk`
+cycle. The 8 cycles (54 `clk` cycles) cover both with more than a factor of
+two. The testbench applies resets of this minimum length.
+
+BIST
+----
+
+`bist_ctrl` runs March C- (10N operations, N = 256) on all 16 macros at once
+at 135 MHz. It runs first through port A of every macro, then through port B
+of the 12 two-port macros. The run takes 2 x 10 x 256 = 5,120 operations plus
+the pipeline, about 5,200 cycles. The start travels from the register port
+to the main domain with the image, within 8 `reg_clk` cycles (54 `clk`
+cycles). From the write's acknowledge to `bist_done` we expect about
+5,250 cycles against the limit of 8,000.
+
+The structure is as follows:
+
+- The controller sends only the operation, the address and the data polarity.
+- A register pipeline of the same depth carries them to every macro,
+  including the engines' macros and those placed on the far side of the
+  keep-out. All macros run in step.
+- A `bist_collar` at each macro drives its BIST ports, expands the data
+  locally, compares the registered read data one cycle later and keeps a
+  sticky fail flag.
+- `BIST_EN` is held high on both ports of every macro for the whole run,
+  with `BIST_MEN` low on the port not under test, because the macros allow no
+  operation in the cycle around a change of `BIST_EN`.
+
+While `bist_mode` is high the links are not ready and the dispatcher, engines
+and merger stay idle. No functional access then reaches a macro during the
+port-B pass. BIST destroys the memory contents, and the main domain must be
+reset before functional use. Done, fail and the per-macro flags are
+described in the Savu-TF interface, section "BIST".
+
+Scan
+----
+
+Every flop is a scan flop. The chains are stitched by location after the
+first global placement and follow these rules:
+
+- A chain holds at most 800 flops.
+- A chain stays within one clock domain, because the `clk` and `reg_clk`
+  trees are built apart and their skew is not balanced in shift mode.
+- A chain never ends on the first stage of a synchronizer, because that
+  output can be metastable in functional mode and would reach a port
+  directly.
+- Each engine has 8 chains on its own ports and the top has 8.
+- `scan_en` is driven through a buffer tree.
+
+Eight chains give 6,400 flops a level. In an engine the hit registers
+(1,536 bits), the candidate list (64 x 32 = 2,048 bits) and the kept vectors
+(4 x 64 = 256 bits) make 3,840 flops before the pipeline and port registers,
+which leaves room within 6,400 (estimate). At the top, at least one chain
+holds the `reg_clk` domain. The scan ports exist in the RTL with their
+outputs tied low, so that RTL, LEF and netlist agree.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle of about 3,245 x 2,164 µm. The keep-out for the
+chip's process and temperature monitor takes one fifth of the width and one
+third of the height (about 649 x 721 µm) at the northeast corner, on all
+layers. The top's macros form a horizontal spine across the die, with two
+engines above it and two below it. Coordinates are estimates.
+
+::
+
+   y 2164 +---------------+--+---------------+-----------+
+          | E0 (R0)       |  | E1 (R0)       | keep-out  |
+          | pins south    |  | pins south    | 649 x 721 |
+          |               |  |               +-----------+ y 1443
+          |               |  |               | strip     |
+   y 1276 +---------------+--+---------------+-----------+
+          | north channel: hit ports 0-2, lanes E0 E1         |
+   hit -> | bin0 FS    bin1 FS    bin2 FS    fifo_hi FS       | -> trk
+          | bin3 N     bin4 N     bin5 N     fifo_lo N        |
+          | south channel: hit ports 3-5, lanes E2 E3         |
+   y  888 +---------------+--+---------------+-----------+
+          | E2 (MX)       |  | E3 (MX)       | SE bay    |
+          | pins north    |  | pins north    | 649 x 888 |
+   y    0 +---------------+--+---------------+-----------+
+          x 0          1280 1320          2596        3245
+
+Spine
+~~~~~
+
+The two macro rows stand back to back with their pins facing outward into a
+logic channel of about 50 µm on each side. The spine is 2,164 − 2 x 888 =
+388 µm high, of which the rows take 2 x 136.97 = 274 µm and the channels
+about 57 µm each. A channel holds only what must sit at macro or engine pins:
+
+- read data flops and write-side registers of the bins and the FIFO,
+- BIST collars and hold buffers,
+- dispatcher lanes, repeater registers and the hit ports.
+
+Each channel lies against the pin edges of two engines, so the bucket and
+track buses stay short. Bin read data for the far side and the FIFO halves
+cross the spine through the gaps between macros. Repeater registers and lanes
+are held near their engines by region constraints.
+
+Engines and bays
+~~~~~~~~~~~~~~~~
+
+The engines are about 1,276 x 888 µm each. E0 and E1 are placed R0 with
+their pins on the south edge, E2 and E3 MX with their pins on the north edge.
+E1 lies flush with the keep-out, and the engines of a row are 40 µm apart in
+a plain channel. In width, 2 x 1,276 + 40 + 649 = 3,241 µm of the 3,245 are
+used.
+
+The southeast bay (about 649 x 888 µm) and the strip under the keep-out
+(about 649 x 167 µm) hold the rest of the top logic: sorter counters and
+closing, the dispatcher's queue and credits, merger control, the register
+port, `bist_ctrl`, the clock muxes and the scan and test pins.
+
+Inside an engine both macros lie along the edge away from the pins as a
+facing pair. The queue (R0) is outermost and the store (MX) below it, and the
+two share one pin channel between them. The hit registers, the window array
+and the filter lie between the pair and the pins.
+
+Macros are placed N or FS only, because their signal pins are on Metal2
+along one long edge. Their supply pins run on Metal4 and are crossed by
+Metal5 straps.
+
+Pins
+~~~~
+
+================  ==============================================================
+Edge              Ports
+================  ==============================================================
+west              hit links 0 to 2 into the north channel, 3 to 5 into the
+                  south channel
+east              track link, at the spine's end below the keep-out
+south             clocks and resets, register port, test and scan pins, below
+                  the southeast bay
+engine            every engine port, on the edge facing the spine
+================  ==============================================================
+
+Outline at 52% utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted at both levels as standard cells plus macros over the
+level's placeable area. At the top that area is the core less the engines
+and the keep-out. All areas here are estimates.
+
+- The engine macros take 702.83 x 136.97 + 784.48 x 118.78 = 96,267 +
+  93,180 = 189,447 µm².
+- An engine needs (400,000 + 189,000) / 0.52 = 1.13 mm², which we draw as
+  1,276 x 888 µm (1.133 mm²).
+- The top macros take 8 x 96,267 = 770,133 µm².
+- The top needs (280,000 + 770,000) / 0.52 = 2.02 mm².
+- The keep-out takes 1/15 of the die, so the die needs
+  (4 x 1.133 + 2.02) x 15 / 14 = 7.02 mm², or 3,245 x 2,164 µm at 3:2.
+
+The cell areas rest on the planned cell counts at about 22 µm² a cell. The
+outline is derived again from the first synthesis with scan, plus 15 to 20%
+for the growth that the clock tree and repair bring, so that both levels
+land at 52%. If the channels then cannot hold their logic at global route,
+the floorplan is redesigned and the target stays.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The macros' VDDARRAY is tied to
+VDD. The engine's supply pins are its TopMetal1 straps, which the top joins
+from its TopMetal2 straps.
+
+The static drop limit of 3% is shared between the levels, because their
+drops add:
+
+- at most 2.0% in the top, fed at the TopMetal2 strap ends on the west and
+  east die edges,
+- at most 1.0% inside an engine, counted from its pins.
+
+TopMetal2 runs horizontally. The straps in the upper third end at the
+keep-out and are fed from the west edge only, which puts E1 furthest from
+its feed.
+
+Both levels are checked in functional mode and in BIST mode, where all 16
+macros run at once and draw more current than in functional mode.
+
+Routing layers
+--------------
+
+The engine routes signals on Metal1 to Metal5 and has its grid on Metal5
+and TopMetal1. The top routes signals on Metal1 to TopMetal1 and uses
+TopMetal2 for power.
+
+Planned size
+------------
+
+At `SLOTS` = 8 an engine is about 18,000 cells and the top about 13,000,
+which gives 4 x 18,000 + 13,000 = 85,000 cells in all (estimates). At 6
+slots the hit registers shrink by a quarter and the candidate list from 64
+to 36 entries.
+
+Measured sizes
+--------------
+
+The cell counts and areas of the first synthesis with scan are recorded in
+the run records. No measured figures are available yet.
