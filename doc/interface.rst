@@ -439,7 +439,7 @@ behind it is in reset.
        `bist_fail` are low. The counters clear.
    * - `rst_n` released
      - The main domain asks for the image again. The hit links stay not ready
-       until the image has arrived, 5 to 10 `reg_clk` cycles later. Each link
+       until the image has arrived, at most 10 `reg_clk` cycles later. Each link
        then drops words until its first marker (rule 1 above).
    * - `reg_rst_n` low
      - The register domain is cleared. `reg_ack` stays low, and a request is
@@ -448,10 +448,13 @@ behind it is in reset.
      - The reset values of `CTRL`, `FRAC` and `WIN` are carried to the main
        domain as a new image, and later buckets use them.
 
-The register domain's image and toggle registers, and the main domain's
-status snapshot, are reset by a signal that is asserted and released through
-two flops of their own clock, so a reset of one domain never tears a word
-that the other domain is capturing. An access in the first cycle after
+The register domain's image and toggle registers, and the load enable and
+toggle of the main domain's status snapshot, are reset by a signal that is
+asserted and released through two flops of their own clock, so a reset of one
+domain never tears a word that the other domain is capturing. The snapshot
+data itself keeps its contents through a reset and is loaded only while the
+handshake is idle, so a status read during `rst_n` returns the values from
+before the reset. An access in the first cycle after
 `reg_rst_n` rises is acknowledged once the internal reset has been released,
 three to five cycles later. A hit offered in the first cycle after `rst_n`
 rises is taken once the image has arrived.
