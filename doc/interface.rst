@@ -219,7 +219,7 @@ buckets `B` to `B + 31`. Bucket `t` uses slot `t mod 32` of every bin memory.
    been captured. The base moves past a freed bucket when it is the oldest.
    Freed buckets can leave the ring only in order.
 
-`SLOTS` is 8. A stalled hit holds back the later words of its link, markers
+`SLOTS` is 6. A stalled hit holds back the later words of its link, markers
 too. A marker itself is never stalled by the ring.
 
 Note that a link whose first marker after a reset lies behind the base
@@ -322,12 +322,12 @@ every link with the track link always ready.
 
 A bucket is retired when its last record leaves on the track link. The engine
 time is seen at the ports as follows. For a full bucket sent to an idle block,
-the first queue read of the engine comes exactly `LAT_IN` = 12 cycles after
+the first queue read of the engine comes exactly `LAT_IN` = 7 cycles after
 the transfer of the marker that closes the bucket, and the first record of
-the bucket is offered on `trk_data` exactly `LAT_OUT` = 8 cycles after the
+the bucket is offered on `trk_data` exactly `LAT_OUT` = 7 cycles after the
 filter's decision on the last seed, with the track link ready. So
 `engine_bucket_cycles` is the time from that marker to the first record, less
-20.
+14.
 
 A bin read reaches the engine's bucket queue in at most 5 cycles.
 

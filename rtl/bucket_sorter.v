@@ -1,5 +1,7 @@
 // Bucket sorter: files link hits by coarse time into the bins and closes buckets in order.
-module bucket_sorter (
+module bucket_sorter #(
+  parameter SLOTS = 6
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -147,8 +149,9 @@ module bucket_sorter (
       wire marker_good = take & marker & good;
       wire marker_bad = take & marker & ~good;
       wire hit_drop = take_hit & (drop | behind);
-      wire hit_overflow = take_hit & ~drop & ~behind & fill[3];
-      wire hit_write = take_hit & ~drop & ~behind & ~fill[3];
+      wire full = fill >= SLOTS;
+      wire hit_overflow = take_hit & ~drop & ~behind & full;
+      wire hit_write = take_hit & ~drop & ~behind & ~full;
 
       // The window flag is two cycles late against the base, which only
       // moves forward, so a stale flag can stall a hit but never misfile it.
