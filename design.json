@@ -72,13 +72,15 @@
       "+test=workload",
       "+test=full",
       "+test=bist",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=dup",
       "+test=edges",
       "+test=stall",
       "+test=config",
-      "+test=resets"
+      "+test=resets",
+      "+test=banks",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "defines": [
       "FUNCTIONAL"

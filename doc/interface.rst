@@ -495,7 +495,7 @@ domain's image while `bist_mode` is high. It runs March C- (w0; up r0 w1; up
 r1 w0; down r0 w1; down r1 w0; r0) on all 16 macros at once, first through
 port A of every macro, then through port B of the 12 two-port macros. A run
 takes about 5,200 cycles. `bist_done` then rises and stays high until
-`rst_n`. `bist_fail` is valid while `bist_done` is high and is 1 when any
+`rst_n` or the start of another run. `bist_fail` is valid while `bist_done` is high and is 1 when any
 macro failed. The fail flag of each macro reads in `BIST_RESULT`. A new
 0-to-1 change of `BIST_RUN` starts another run. BIST destroys the contents
 of every macro, so `rst_n` must be asserted before functional use. Outside
