@@ -8,7 +8,9 @@ corrected for each. S1 to S3 come from a second review of the corrected plan,
 and their fixes are specified in the Savu-TF interface.
 
 A finding is closed when the run that covers it exists and passes. Bench runs
-are named by their `test` argument. Until then the status is planned.
+are named by their `test` argument. "RTL pass" means that the run passes on
+the RTL in the sign-off bench check (recorded in the run records); runs on
+netlists and layouts are planned where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ are named by their `test` argument. Until then the status is planned.
        cycle.
      - `test=dup` in both arrival orders and with ties, `test=random`
        against the pairwise model
-     - planned
+     - RTL pass
    * - R2
      - A bin bucket was freed at dispatch while its transfer still read it.
        With the ring full, links wrote bucket t + 32 into addresses not yet
@@ -41,7 +43,7 @@ are named by their `test` argument. Until then the status is planned.
        captured. A link writes bucket t only while (t − base) mod 2^16 < 32.
      - `test=stall` with the ring held full by a stalled track link, and an
        assertion on bin writes during a transfer
-     - planned
+     - RTL pass
    * - R3
      - One kept vector served four store regions. A short bucket waiting
        about 90 cycles for another engine's full bucket had its kept bits
@@ -51,7 +53,7 @@ are named by their `test` argument. Until then the status is planned.
        decision. The filter stalls only when all four regions are held.
      - `test=stall` with mixed bucket sizes across engines and long
        track-link stalls
-     - planned
+     - RTL pass
    * - R4
      - There was no coarse-time base after a reset or at the 16-bit wrap.
        After `rst_n` in mid-traffic, or with markers near 40,000 against a
@@ -63,7 +65,7 @@ are named by their `test` argument. Until then the status is planned.
        link errors.
      - `test=edges` (wrap from 65,500, late link, bad markers), main reset
        in mid-traffic in `test=resets`
-     - planned
+     - RTL pass
    * - R5
      - After `rst_n` alone, buckets reached the engines within about 13
        cycles while the image returned after 10 to 25, so they ran with
@@ -75,7 +77,7 @@ are named by their `test` argument. Until then the status is planned.
        synchronous reset.
      - `test=resets`: each reset alone and both, at minimum length, from a
        random state, in every cycle of a transfer
-     - planned
+     - RTL pass
    * - R6
      - Neither level met 52% in the drawn floorplan. Engines of 1,256 x 790
        µm came out at 59% and the top at 41%.
@@ -92,7 +94,7 @@ are named by their `test` argument. Until then the status is planned.
      - The first seed issues in the cycle of the last queue read, which
        gives 118 cycles.
      - `test=full` prints `engine_bucket_cycles`, held at 120 by a goal
-     - planned
+     - RTL pass, 81 cycles at `SLOTS` = 6
    * - R8
      - One 32-bit header could not hold six counts of 0 to 8 (24 bits) and
        the 12-bit coarse time.
@@ -100,7 +102,7 @@ are named by their `test` argument. Until then the status is planned.
      - The header carries the coarse time and an empty-plane mask. Bit 31 of
        a hit word marks the last hit of its plane.
      - `test=edges` with empty, one-hit and full planes
-     - planned
+     - RTL pass
    * - R9
      - Early loading let the next bucket's context reach the last seeds of
        the previous one. Its last records took the next coarse time, and
@@ -110,7 +112,7 @@ are named by their `test` argument. Until then the status is planned.
        Configuration is sampled when a bucket's first seed issues.
      - `test=config`, changing fractions and windows between buckets under
        load
-     - planned
+     - RTL pass
    * - R10
      - Registered valid and ready on the track bus lost records. The merger
        lowered ready three edges after `trk_last`, and up to three records
@@ -120,7 +122,7 @@ are named by their `test` argument. Until then the status is planned.
        returned on each pop in place of ready.
      - `test=stall` with random track-link stalls and finished buckets in
        every engine
-     - planned
+     - RTL pass
    * - R11
      - Functional traffic corrupted the port-B BIST pass. A hit written
        through port A made a good macro fail, and the macros allow no
@@ -131,7 +133,7 @@ are named by their `test` argument. Until then the status is planned.
        the port not under test.
      - `test=bist` with link traffic offered throughout, on the RTL and the
        netlist
-     - planned
+     - RTL pass, netlist planned
    * - S1
      - A plane without hits could hang the block. With base 100 and every
        link at marker 100, plane 3 silent until 140 and the others at 132
@@ -141,7 +143,7 @@ are named by their `test` argument. Until then the status is planned.
      - A marker is always taken, whatever the ring holds, and only hits
        stall. Links with no hits must still send markers.
      - `test=edges`, silent plane case
-     - planned
+     - RTL pass
    * - S2
      - A synchronous reset taken from an asynchronously asserted reset could
        tear the image. `reg_rst_n` asserted in the setup window of an edge
@@ -153,7 +155,7 @@ are named by their `test` argument. Until then the status is planned.
        clock.
      - `test=resets` with `reg_rst_n` alone at every phase of an image
        transfer, and the crossings check
-     - planned
+     - RTL pass, crossings planned
    * - S3
      - Two context banks were too few when an empty bucket followed one
        still in the pipeline. With A, B, C queued and B empty, C's header
@@ -163,8 +165,9 @@ are named by their `test` argument. Until then the status is planned.
      - A header is loaded into a bank only after the last seed that used it
        has been decided and its record and kept vector written. The loader
        stalls until then.
-     - `test=stall`, an empty bucket between full buckets into one engine
-     - planned
+     - `test=banks`, full, then empty or seedless, then full buckets into
+       every engine
+     - RTL pass
 
 The first review also noted that the macros' input hold times reach about
 1 ns at the slow corner. This is not a fault of the plan. Area for hold delay

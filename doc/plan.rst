@@ -140,10 +140,12 @@ configuration is sampled when the first seed of a bucket issues.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-`SLOTS` is the number of hit slots per bucket and plane. It is planned at 8,
+`SLOTS` is the number of hit slots per bucket and plane. It was planned at 8,
 and 6 to 8 is accepted. It sets the hit registers (6 x SLOTS x 32 bits), the
-window comparators (4 x SLOTS) and the candidate list (SLOTS² entries). All
-figures below are for `SLOTS` = 8.
+window comparators (4 x SLOTS) and the candidate list (SLOTS² entries). The
+first synthesis put every value over the planned size, and 6 came nearest,
+so the design uses `SLOTS` = 6 (see "Measured sizes"). The budgets below are
+derived for 8, the planned worst case, and hold with margin at 6.
 
 Engine pipeline and cycle budgets
 ---------------------------------
@@ -511,5 +513,27 @@ to 36 entries.
 Measured sizes
 --------------
 
-The cell counts and areas of the first synthesis with scan are recorded in
-the run records. No measured figures are available yet.
+The first synthesis, before scan, gave these kit cell counts (macros aside).
+The run records keep the details.
+
+=======  ============  ============  ===============================
+`SLOTS`  Engine cells  Engine flops  Whole block (4 engines and top)
+=======  ============  ============  ===============================
+6        21,121        3,519         about 112,000
+7        24,071        4,104         about 124,000
+8        27,209        4,747         about 136,000
+=======  ============  ============  ===============================
+
+The top is about 27,500 cells and changes little with `SLOTS`. Its bucket
+sorter (about 9,300 cells, most of them the count array) and the track
+merger (about 5,200) are the largest units. With `SLOTS` = 6 the corrected
+estimate is an engine of about 21,000 cells, a top of about 27,500 and
+about 112,000 in all, before scan and repair. Scan and the tree and repair
+growth (15 to 20% on this kit) come on top. The outline is derived again
+from these figures. No function was cut or padded to meet the planned
+size.
+
+At `SLOTS` = 6 a full bucket is six hits a plane. An engine clears it alone
+in 1 + 36 reads plus 35 more seeds and 6 stages, 78 cycles, and the bench
+measures 81 because the bus brings the first hit three cycles after the
+header. Four engines retire a full bucket every 73 / 4 = 18.3 cycles.
