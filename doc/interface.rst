@@ -485,6 +485,10 @@ Test and BIST modes
      - 0
      - every flop on `scan_clk`, chains shift while `scan_en` is high
 
+In test mode every flop runs on `scan_clk`. With `scan_en` low the block
+works as in functional mode, with `scan_clk` as both clocks, and `rst_n` and
+`reg_rst_n` then act directly, without synchronization.
+
 BIST
 ~~~~
 
