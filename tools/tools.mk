@@ -1,0 +1,19 @@
+# SYNTHESIS
+# $(1) top, $(2) constraints, $(3) output folder, $(4) file list, $(5) black boxes
+define synthesize
+	gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(3)/synth.log 2>&1
+endef
+
+# PLACE AND ROUTE
+# Every stage runs under --no-guess, so that a constraint that matches nothing or an endpoint left
+# unconstrained stops it. These may pass: LPN-0082 (no extraction rules, before routing), STA-3792 and
+# STA-3793 (engine pins that share a net or are tied, which the engine's timing model cannot see), and
+# STA-1556 (a report without a corner takes the first, where the clock stage loads two).
+PNR_ALLOW := LPN-0082,STA-3792,STA-3793,STA-1556
+
+# $(1) level, $(2) stage script, $(3) laypnr's end-of-run checks, $(4) log and record without suffix
+define pnr_stage
+	LEVEL=$(1) STAGE_SCRIPT=$(2) STAGE_CHECKS="$(3)" \
+	  laypnr --run-record $(4).json --no-guess --allow $(PNR_ALLOW) -exit tools/stage.tcl > $(4).log 2>&1 \
+	  || { tail -20 $(4).log; exit 1; }
+endef
