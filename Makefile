@@ -1,0 +1,125 @@
+SHELL := bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+ENGINE := build/savu_engine
+TOP := build/savu_tf
+NOTES := build/flow-notes
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+ENGINE_VIEWS := $(ENGINE)/savu_engine.lef $(ENGINE)/savu_engine_slow_1p08V_125C.lib \
+  $(ENGINE)/savu_engine_typ_1p20V_25C.lib $(ENGINE)/savu_engine_fast_1p32V_m40C.lib
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: all synth-engine place-engine views-engine synth-top place-top clock-engine clock-top
+.PHONY: check-engine check-top early-engine early-top early-top-netlist pictures ci clean-engine clean-top FORCE
+
+all: place-engine place-top
+
+synth-engine: $(ENGINE)/synth.v
+place-engine: $(ENGINE)/6_place.odb
+views-engine: $(ENGINE_VIEWS)
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/6_place.odb
+clock-engine: $(ENGINE)/7_clock.odb
+clock-top: $(TOP)/7_clock.odb
+
+# INPUT STAMPS
+# A stamp holds a hash of its inputs' content and is rewritten only when that hash changes, so that a
+# stage runs again after an edit and never for a newer date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+# The file list comes from the level's design description, and each RTL file counts in the stamp.
+define synthesis_rules
+build/$(1)/files.txt: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@jq -r '.files[]' $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth.stamp: build/$(1)/files.txt tools/synth.tcl constraints/$(1)/func.sdc constraints/margins.tcl FORCE
+	$$(call stamp,$$$$(cat build/$(1)/files.txt))
+
+build/$(1)/synth.v: build/$(1)/synth.stamp
+	$$(call synthesize,$(1),constraints/$(1)/func.sdc,build/$(1),build/$(1)/files.txt,$(3))
+endef
+
+$(eval $(call synthesis_rules,savu_engine,designs/savu_engine.json,))
+$(eval $(call synthesis_rules,savu_tf,design.json,savu_engine))
+
+# LAYOUT STAGES
+# $(1) level, $(2) stage, $(3) script, $(4) inputs, $(5) checks that end the stage
+define stage_rules
+build/$(1)/$(2).stamp: $(4) $(3) $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)/func.sdc constraints/margins.tcl FORCE
+	$$(call stamp)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).stamp
+	$$(call pnr_stage,$(1),$(3),$(5),build/$(1)/$(2))
+endef
+
+$(eval $(call stage_rules,savu_engine,1_floorplan,flow/savu_engine/floorplan.tcl,$(ENGINE)/synth.v,clocked timed))
+$(eval $(call stage_rules,savu_engine,2_scan,flow/scan.tcl,$(ENGINE)/1_floorplan.odb,clocked))
+$(eval $(call stage_rules,savu_engine,3_pdn,flow/savu_engine/pdn.tcl,$(ENGINE)/2_scan.odb,power_grid))
+$(eval $(call stage_rules,savu_engine,4_global_place,flow/global_place.tcl,$(ENGINE)/3_pdn.odb,clocked))
+$(eval $(call stage_rules,savu_engine,5_stitch,flow/stitch.tcl,$(ENGINE)/4_global_place.odb,clocked))
+$(eval $(call stage_rules,savu_engine,6_place,flow/place.tcl,$(ENGINE)/5_stitch.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_engine,7_clock,flow/savu_engine/clock.tcl,$(ENGINE)/6_place.odb,placement power_grid clocked timed))
+
+$(eval $(call stage_rules,savu_tf,1_floorplan,flow/savu_tf/floorplan.tcl,$(TOP)/synth.v $(ENGINE_VIEWS),clocked timed))
+$(eval $(call stage_rules,savu_tf,2_scan,flow/scan.tcl,$(TOP)/1_floorplan.odb,clocked))
+$(eval $(call stage_rules,savu_tf,3_pdn,flow/savu_tf/pdn.tcl,$(TOP)/2_scan.odb,power_grid))
+$(eval $(call stage_rules,savu_tf,4_global_place,flow/global_place.tcl,$(TOP)/3_pdn.odb,clocked))
+$(eval $(call stage_rules,savu_tf,5_stitch,flow/stitch.tcl,$(TOP)/4_global_place.odb,clocked))
+$(eval $(call stage_rules,savu_tf,6_place,flow/place.tcl,$(TOP)/5_stitch.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_tf,7_clock,flow/savu_tf/clock.tcl,$(TOP)/6_place.odb,placement power_grid clocked timed))
+
+# ENGINE VIEWS
+# The top places against the placed engine's abstract and timing model.
+$(ENGINE)/views.stamp: $(ENGINE)/6_place.odb flow/views.tcl $(FLOW_LIB) FORCE
+	$(call stamp)
+
+$(ENGINE_VIEWS) &: $(ENGINE)/views.stamp
+	CORNER=slow_1p08V_125C $(call pnr_stage,savu_engine,flow/views.tcl,,$(ENGINE)/views_slow)
+	CORNER=typ_1p20V_25C $(call pnr_stage,savu_engine,flow/views.tcl,,$(ENGINE)/views_typ)
+	CORNER=fast_1p32V_m40C $(call pnr_stage,savu_engine,flow/views.tcl,,$(ENGINE)/views_fast)
+
+# CHECKS
+# The floorplan check reads the placed DEF in OpenROAD itself.
+check-engine: $(ENGINE)/6_place.odb
+	set -o pipefail; LEVEL=savu_engine $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ENGINE)/check_floorplan.log | grep "^check_floorplan"
+
+check-top: $(TOP)/6_place.odb
+	set -o pipefail; LEVEL=savu_tf $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log | grep "^check_floorplan"
+
+early-engine: $(ENGINE)/6_place.odb
+	signoff run signoff/savu_engine.toml --early $(ENGINE)/6_place.def
+
+early-top: $(TOP)/6_place.odb
+	signoff run signoff/savu_tf.toml --early $(TOP)/6_place.def
+
+# The top is not placed in CI, so its constraints are held to the limits on its netlist.
+early-top-netlist: $(TOP)/synth.v $(ENGINE_VIEWS)
+	signoff run signoff/savu_tf.toml --early $(TOP)/synth.v
+
+# CONTINUOUS INTEGRATION
+ci: check-engine early-engine early-top-netlist
+
+# PICTURES
+pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png
+
+$(NOTES)/%_place.png: build/%/6_place.odb flow/picture.tcl
+	@mkdir -p $(NOTES)
+	LEVEL=$* DEF=build/$*/6_place.def IMAGE=$@ $(OPENROAD) flow/picture.tcl > build/$*/picture.log 2>&1
+
+clean-engine:
+	rm -rf $(ENGINE)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,45 @@
+source flow/lib/design.tcl
+source flow/savu_tf/setup.tcl
+
+open_stage 2_scan
+
+# SUPPLY NETS
+# VDDARRAY of the SRAMs and the engines' own supply pins join the one supply pair.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The top's own area has the engine's stack of Metal4, Metal5 and TopMetal1, and TopMetal2 runs east
+# to west over the whole die as the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal4 -width 1.8 -pitch $metal4_pitch -offset [expr {$metal4_pitch / 2}]
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch $metal5_pitch -offset [expr {$metal5_pitch / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $top_metal1_pitch -offset [expr {$top_metal1_pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch $top_metal2_pitch -offset [expr {$top_metal2_pitch / 2}]
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ENGINE GRID
+# The engines' TopMetal1 straps are joined from the TopMetal2 straps above them.
+define_pdn_grid -name engines -macro -cells savu_engine -grid_over_boundary
+add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells $kit_macros -halo $macro_halo -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch $sram_metal5_pitch -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

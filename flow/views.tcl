@@ -1,0 +1,23 @@
+source flow/lib/design.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+# One corner a session, because with several loaded every view takes the slow clock-to-output.
+set corner $::env(CORNER)
+read_libraries $corner
+read_db $build/6_place.odb
+
+# The views are timed without the drivers of the ports, because the top counts its own.
+set source [open constraints/$level/func.sdc]
+set text [read $source]
+close $source
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set copy [open $build/views.sdc w]
+puts $copy $text
+close $copy
+read_sdc $build/views.sdc
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+
+write_abstract_lef $build/$level.lef
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
