@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are
+slow-corner setup (WNS, TNS) and fast-corner hold, in ns, from the flow's own
+reports unless a record names the sign-off report. Overflow is the global
+router's, DRC the router's count. Area is kit cells and macros in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01_first_synthesis
+     - engine
+     - synthesis, `SLOTS` 6 to 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 540,110 at 6
+   * - 02_engine_grid
+     - engine
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 03_engine_placement
+     - engine
+     - clock tree
+     - +0.712
+     - 0
+     - +0.100
+     - none at a trial global route
+     - 
+     - 623,818
+   * - 04_top_outline
+     - top
+     - placement (900-flop chains)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 797,440 cells, 770,133 macros
+   * - 05_top_reset_tree
+     - top
+     - placement (900-flop chains)
+     - +0.080
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 06_top_scan_chains
+     - top
+     - stitch failed; clock tree on the 900-flop copy
+     - +0.761
+     - 0
+     - +0.100
+     - none at a trial global route (-0.897 there)
+     - 
+     - 
+   * - 07_regions
+     - both
+     - global route for reading
+     - -0.897 top, +0.716 engine
+     - 
+     - 
+     - none
+     - 
+     - 
