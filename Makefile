@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include checks.mk
 
 ENGINE := build/savu_engine
 TOP := build/savu_tf
@@ -109,7 +110,7 @@ early-top-netlist: $(TOP)/synth.v $(ENGINE_VIEWS)
 	signoff run signoff/savu_tf.toml --early $(TOP)/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: check-engine early-engine early-top-netlist
+ci: check-engine early-engine early-top-netlist xcheck function-engine function-top
 
 # PICTURES
 pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png

@@ -1,0 +1,23 @@
+# FUNCTION
+# The bench, mutants and coverage of each level; signoff/pending lists what is still open.
+.PHONY: function-top function-engine xcheck
+
+function-top:
+	signoff run signoff/savu_tf.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/savu_tf.function
+
+function-engine:
+	signoff run signoff/savu_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/savu_engine.function
+
+# No control output may be unknown after reset, in a four-state run.
+xcheck:
+	tools/xcheck.sh
+
+# SCAN
+# A pattern is flushed through every chain of the clocked netlist.
+.PHONY: scan-engine scan-top
+
+scan-engine: $(ENGINE)/7_clock.odb
+	scripts/scan_shift.py savu_engine
+
+scan-top: $(TOP)/7_clock.odb $(ENGINE)/7_clock.odb
+	scripts/scan_shift.py savu_tf
