@@ -63,8 +63,24 @@ module seed_gen #(
   end
 
   // SELECT STAGE
-  wire [26:0] first_hit = first_hits[first_slot*27 +: 27];
-  wire [26:0] last_hit = last_hits[last_slot*27 +: 27];
+  // The slot counters are three bits wide for every SLOTS, so the select
+  // stays inside the hit vectors and never reads past their end.
+  reg  [26:0] first_hit;
+  reg  [26:0] last_hit;
+  integer     slot;
+
+  always @(*) begin
+    first_hit = 27'd0;
+    last_hit = 27'd0;
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      if (first_slot == slot) begin
+        first_hit = first_hits[slot*27 +: 27];
+      end
+      if (last_slot == slot) begin
+        last_hit = last_hits[slot*27 +: 27];
+      end
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
