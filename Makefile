@@ -72,6 +72,10 @@ $(eval $(call stage_rules,savu_engine,4_global_place,flow/global_place.tcl,$(ENG
 $(eval $(call stage_rules,savu_engine,5_stitch,flow/stitch.tcl,$(ENGINE)/4_global_place.odb,clocked))
 $(eval $(call stage_rules,savu_engine,6_place,flow/place.tcl,$(ENGINE)/5_stitch.odb,placement power_grid clocked timed))
 $(eval $(call stage_rules,savu_engine,7_clock,flow/savu_engine/clock.tcl,$(ENGINE)/6_place.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_engine,8_global_route,flow/global_route.tcl,$(ENGINE)/7_clock.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_engine,9_antennas,flow/antennas.tcl,$(ENGINE)/8_global_route.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_engine,10_route,flow/detail_route.tcl,$(ENGINE)/9_antennas.odb,placement power_grid routed route_violations antennas clocked timed))
+$(eval $(call stage_rules,savu_engine,11_fill,flow/fill.tcl,$(ENGINE)/10_route.odb,placement power_grid routed route_violations antennas))
 
 $(eval $(call stage_rules,savu_tf,1_floorplan,flow/savu_tf/floorplan.tcl,$(TOP)/synth.v $(ENGINE_VIEWS),clocked timed))
 $(eval $(call stage_rules,savu_tf,2_scan,flow/scan.tcl,$(TOP)/1_floorplan.odb,clocked))
@@ -110,7 +114,7 @@ early-top-netlist: $(TOP)/synth.v $(ENGINE_VIEWS)
 	signoff run signoff/savu_tf.toml --early $(TOP)/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: check-engine early-engine early-top-netlist xcheck function-engine function-top
+ci: check-engine equiv-engine early-engine early-top-netlist xcheck function-engine function-top
 
 # PICTURES
 pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png

@@ -21,3 +21,10 @@ scan-engine: $(ENGINE)/7_clock.odb
 
 scan-top: $(TOP)/7_clock.odb $(ENGINE)/7_clock.odb
 	scripts/scan_shift.py savu_tf
+
+# EQUIVALENCE
+# The stitched netlist, the last of the flow that CI runs, against the RTL.
+.PHONY: equiv-engine
+
+equiv-engine: $(ENGINE)/5_stitch.odb
+	tools/equiv.sh savu_engine 5_stitch
