@@ -111,9 +111,9 @@ functions are specified in the Savu-TF interface, sections "Top ports",
    * - `bist_fail`
      - out
      - valid while `bist_done` is high, 1 when any macro failed
-   * - `scan_in_top[7:0]`, `scan_out_top[7:0]`
+   * - `scan_in_top[8:0]`, `scan_out_top[8:0]`
      - in, out
-     - the eight chains of the top logic
+     - the nine chains of the top logic, 0 to 7 on `clk`, 8 on `reg_clk`
    * - `scan_in_eng<k>[7:0]`, `scan_out_eng<k>[7:0]`
      - in, out
      - the eight chains of engine k (k = 0 to 3)

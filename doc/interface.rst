@@ -137,7 +137,7 @@ Top ports
      - some macro failed BIST
    * - `scan_in_top`, `scan_out_top`
      - in, out
-     - 8
+     - 9
      - scan_clk
      - scan chains of the top logic
    * - `scan_in_eng<k>`, `scan_out_eng<k>`
@@ -322,12 +322,12 @@ every link with the track link always ready.
 
 A bucket is retired when its last record leaves on the track link. The engine
 time is seen at the ports as follows. For a full bucket sent to an idle block,
-the first queue read of the engine comes exactly `LAT_IN` = 7 cycles after
+the first queue read of the engine comes exactly `LAT_IN` = 8 cycles after
 the transfer of the marker that closes the bucket, and the first record of
 the bucket is offered on `trk_data` exactly `LAT_OUT` = 7 cycles after the
 filter's decision on the last seed, with the track link ready. So
 `engine_bucket_cycles` is the time from that marker to the first record, less
-14.
+15.
 
 A bin read reaches the engine's bucket queue in at most 5 cycles.
 

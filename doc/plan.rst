@@ -296,11 +296,17 @@ Resets
 
 `rst_n` resets the main domain and `reg_rst_n` the register domain. Each is
 asserted asynchronously and released through `rst_sync`, two flops of its own
-clock. The engines take the main reset from a register pipeline at the top,
-synchronous to `clk`.
+clock. Every top unit and every engine then takes the main reset through a
+pipeline of two flops of its own, placed beside it, so the release reaches
+each unit from a short local tree. All pipelines have the same depth, so
+every unit leaves reset on the same edge and no port takes a transfer while
+the logic behind it is still in reset. In test mode every reset pipeline and
+synchronizer passes its reset pin straight through, because its flops are
+scan flops and would otherwise reset the logic while the chains shift.
 
-The image and toggle registers of the register domain, the status snapshot
-of the main domain, and the logic that feeds them, take a reset that is
+The image and toggle registers of the register domain, the load enable and
+toggle of the main domain's status snapshot, and the logic that feeds them,
+take a reset that is
 asserted and released through two flops of their own clock. They change only
 on their own clock's edges. A reset asserted in the setup window of an edge
 therefore cannot clear the toggle and part of the image at one edge and the
@@ -361,14 +367,17 @@ first global placement and follow these rules:
 - A chain never ends on the first stage of a synchronizer, because that
   output can be metastable in functional mode and would reach a port
   directly.
-- Each engine has 8 chains on its own ports and the top has 8.
+- Each engine has 8 chains on its own ports. The top has 9, eight for the
+  main domain and one for the `reg_clk` domain.
 - `scan_en` is driven through a buffer tree.
 
 Eight chains give 6,400 flops a level. In an engine the hit registers
 (1,536 bits), the candidate list (64 x 32 = 2,048 bits) and the kept vectors
 (4 x 64 = 256 bits) make 3,840 flops before the pipeline and port registers,
-which leaves room within 6,400 (estimate). At the top, at least one chain
-holds the `reg_clk` domain. The scan ports exist in the RTL with their
+which leaves room within 6,400 (estimate). At `SLOTS` = 6 the engine holds
+3,533 flops, 442 a chain. The top holds 6,131 flops on `clk` and 469 on
+`reg_clk` (first synthesis), so its main domain needs eight chains of at most
+767 flops, and the ninth holds the `reg_clk` domain. The scan ports exist in the RTL with their
 outputs tied low, so that RTL, LEF and netlist agree.
 
 Floorplan

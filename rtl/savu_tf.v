@@ -45,8 +45,8 @@ module savu_tf (
   input  wire        bist_mode,
   output wire        bist_done,
   output wire        bist_fail,
-  input  wire [7:0]  scan_in_top,
-  output wire [7:0]  scan_out_top,
+  input  wire [8:0]  scan_in_top,
+  output wire [8:0]  scan_out_top,
   input  wire [7:0]  scan_in_eng0,
   input  wire [7:0]  scan_in_eng1,
   input  wire [7:0]  scan_in_eng2,
@@ -64,6 +64,8 @@ module savu_tf (
   wire rst_reg_n;
   wire srst_main_n;
   wire srst_reg_n;
+  wire srst_main_sync_n;
+  wire srst_reg_sync_n;
 
   clk_mux u_clk_mux_main (
     .func_clk    (clk),
@@ -97,35 +99,250 @@ module savu_tf (
     .clk   (clk_main),
     .rst_n (1'b1),
     .d     (rst_main_n),
-    .q     (srst_main_n)
+    .q     (srst_main_sync_n)
   );
 
   sync_2ff u_srst_reg (
     .clk   (clk_reg),
     .rst_n (1'b1),
     .d     (rst_reg_n),
-    .q     (srst_reg_n)
+    .q     (srst_reg_sync_n)
   );
 
-  // ENGINE RESET PIPELINES
-  reg  [1:0] engine_reset0;
-  reg  [1:0] engine_reset1;
-  reg  [1:0] engine_reset2;
-  reg  [1:0] engine_reset3;
+  // The synchronous resets are scan flops too, so shift mode takes the reset
+  // pins straight through, as rst_sync does.
+  assign srst_main_n = test_mode ? rst_main_n : srst_main_sync_n;
+  assign srst_reg_n = test_mode ? rst_reg_n : srst_reg_sync_n;
 
-  always @(posedge clk_main or negedge rst_main_n) begin
-    if (!rst_main_n) begin
-      engine_reset0 <= 2'b00;
-      engine_reset1 <= 2'b00;
-      engine_reset2 <= 2'b00;
-      engine_reset3 <= 2'b00;
-    end else begin
-      engine_reset0 <= {engine_reset0[0], 1'b1};
-      engine_reset1 <= {engine_reset1[0], 1'b1};
-      engine_reset2 <= {engine_reset2[0], 1'b1};
-      engine_reset3 <= {engine_reset3[0], 1'b1};
-    end
-  end
+  // UNIT RESETS
+  // Each unit takes the main reset through a two-flop pipeline placed beside it.
+  // All pipelines have the same depth, so every unit leaves reset at the same edge.
+  // They are rst_sync instances for its test-mode bypass, so that shifting through
+  // these flops never resets a unit.
+  wire hit_port0_rst_n;
+  wire hit_port1_rst_n;
+  wire hit_port2_rst_n;
+  wire hit_port3_rst_n;
+  wire hit_port4_rst_n;
+  wire hit_port5_rst_n;
+  wire sorter_rst_n;
+  wire bin0_rst_n;
+  wire bin1_rst_n;
+  wire bin2_rst_n;
+  wire bin3_rst_n;
+  wire bin4_rst_n;
+  wire bin5_rst_n;
+  wire dispatcher_rst_n;
+  wire merger_rst_n;
+  wire fifo_rst_n;
+  wire bist_rst_n;
+  wire bist_north_rst_n;
+  wire bist_south_rst_n;
+  wire bist_fifo_rst_n;
+  wire repeat_eng0_rst_n;
+  wire repeat_eng1_rst_n;
+  wire repeat_eng2_rst_n;
+  wire repeat_eng3_rst_n;
+  wire engine0_rst_n;
+  wire engine1_rst_n;
+  wire engine2_rst_n;
+  wire engine3_rst_n;
+
+  rst_sync u_reset_hit_port0 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (hit_port0_rst_n)
+  );
+
+  rst_sync u_reset_hit_port1 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (hit_port1_rst_n)
+  );
+
+  rst_sync u_reset_hit_port2 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (hit_port2_rst_n)
+  );
+
+  rst_sync u_reset_hit_port3 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (hit_port3_rst_n)
+  );
+
+  rst_sync u_reset_hit_port4 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (hit_port4_rst_n)
+  );
+
+  rst_sync u_reset_hit_port5 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (hit_port5_rst_n)
+  );
+
+  rst_sync u_reset_sorter (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (sorter_rst_n)
+  );
+
+  rst_sync u_reset_bin0 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bin0_rst_n)
+  );
+
+  rst_sync u_reset_bin1 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bin1_rst_n)
+  );
+
+  rst_sync u_reset_bin2 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bin2_rst_n)
+  );
+
+  rst_sync u_reset_bin3 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bin3_rst_n)
+  );
+
+  rst_sync u_reset_bin4 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bin4_rst_n)
+  );
+
+  rst_sync u_reset_bin5 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bin5_rst_n)
+  );
+
+  rst_sync u_reset_dispatcher (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (dispatcher_rst_n)
+  );
+
+  rst_sync u_reset_merger (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (merger_rst_n)
+  );
+
+  rst_sync u_reset_fifo (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (fifo_rst_n)
+  );
+
+  rst_sync u_reset_bist (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bist_rst_n)
+  );
+
+  rst_sync u_reset_bist_north (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bist_north_rst_n)
+  );
+
+  rst_sync u_reset_bist_south (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bist_south_rst_n)
+  );
+
+  rst_sync u_reset_bist_fifo (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (bist_fifo_rst_n)
+  );
+
+  rst_sync u_reset_repeat_eng0 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (repeat_eng0_rst_n)
+  );
+
+  rst_sync u_reset_repeat_eng1 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (repeat_eng1_rst_n)
+  );
+
+  rst_sync u_reset_repeat_eng2 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (repeat_eng2_rst_n)
+  );
+
+  rst_sync u_reset_repeat_eng3 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (repeat_eng3_rst_n)
+  );
+
+  rst_sync u_reset_engine0 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (engine0_rst_n)
+  );
+
+  rst_sync u_reset_engine1 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (engine1_rst_n)
+  );
+
+  rst_sync u_reset_engine2 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (engine2_rst_n)
+  );
+
+  rst_sync u_reset_engine3 (
+    .clk       (clk_main),
+    .rst_in_n  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_out_n (engine3_rst_n)
+  );
 
   // CONFIGURATION AND STATUS
   wire [56:0]  shadow_image;
@@ -179,7 +396,7 @@ module savu_tf (
 
   bist_ctrl u_bist_ctrl (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bist_rst_n),
     .bist_mode  (bist_mode),
     .run        (cfg_bist_run),
     .bist_en    (bist_en),
@@ -208,7 +425,7 @@ module savu_tf (
 
   bist_repeat u_bist_repeat_spine (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (bist_rst_n),
     .en_in    (bist_en),
     .cmd_in   (bist_cmd),
     .addr_in  (bist_addr),
@@ -219,7 +436,7 @@ module savu_tf (
 
   bist_repeat u_bist_repeat_north (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (bist_north_rst_n),
     .en_in    (spine_bist_en),
     .cmd_in   (spine_bist_cmd),
     .addr_in  (spine_bist_addr),
@@ -230,7 +447,7 @@ module savu_tf (
 
   bist_repeat u_bist_repeat_south (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (bist_south_rst_n),
     .en_in    (spine_bist_en),
     .cmd_in   (spine_bist_cmd),
     .addr_in  (spine_bist_addr),
@@ -241,7 +458,7 @@ module savu_tf (
 
   bist_repeat u_bist_repeat_fifo (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (bist_fifo_rst_n),
     .en_in    (spine_bist_en),
     .cmd_in   (spine_bist_cmd),
     .addr_in  (spine_bist_addr),
@@ -257,7 +474,7 @@ module savu_tf (
 
   hit_port u_hit_port0 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (hit_port0_rst_n),
     .enable     (front_enable),
     .link_data  (hit0_data),
     .link_valid (hit0_valid),
@@ -269,7 +486,7 @@ module savu_tf (
 
   hit_port u_hit_port1 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (hit_port1_rst_n),
     .enable     (front_enable),
     .link_data  (hit1_data),
     .link_valid (hit1_valid),
@@ -281,7 +498,7 @@ module savu_tf (
 
   hit_port u_hit_port2 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (hit_port2_rst_n),
     .enable     (front_enable),
     .link_data  (hit2_data),
     .link_valid (hit2_valid),
@@ -293,7 +510,7 @@ module savu_tf (
 
   hit_port u_hit_port3 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (hit_port3_rst_n),
     .enable     (front_enable),
     .link_data  (hit3_data),
     .link_valid (hit3_valid),
@@ -305,7 +522,7 @@ module savu_tf (
 
   hit_port u_hit_port4 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (hit_port4_rst_n),
     .enable     (front_enable),
     .link_data  (hit4_data),
     .link_valid (hit4_valid),
@@ -317,7 +534,7 @@ module savu_tf (
 
   hit_port u_hit_port5 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (hit_port5_rst_n),
     .enable     (front_enable),
     .link_data  (hit5_data),
     .link_valid (hit5_valid),
@@ -342,7 +559,7 @@ module savu_tf (
 
   bucket_sorter u_bucket_sorter (
     .clk            (clk_main),
-    .rst_n          (rst_main_n),
+    .rst_n          (sorter_rst_n),
     .word_data      (word_data),
     .word_valid     (word_valid),
     .word_take      (word_take),
@@ -366,7 +583,7 @@ module savu_tf (
 
   bin_ram u_bin0 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bin0_rst_n),
     .write      (bin_write[0]),
     .write_addr (bin_write_addr[7:0]),
     .write_data (bin_write_data[31:0]),
@@ -381,7 +598,7 @@ module savu_tf (
 
   bin_ram u_bin1 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bin1_rst_n),
     .write      (bin_write[1]),
     .write_addr (bin_write_addr[15:8]),
     .write_data (bin_write_data[63:32]),
@@ -396,7 +613,7 @@ module savu_tf (
 
   bin_ram u_bin2 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bin2_rst_n),
     .write      (bin_write[2]),
     .write_addr (bin_write_addr[23:16]),
     .write_data (bin_write_data[95:64]),
@@ -411,7 +628,7 @@ module savu_tf (
 
   bin_ram u_bin3 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bin3_rst_n),
     .write      (bin_write[3]),
     .write_addr (bin_write_addr[31:24]),
     .write_data (bin_write_data[127:96]),
@@ -426,7 +643,7 @@ module savu_tf (
 
   bin_ram u_bin4 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bin4_rst_n),
     .write      (bin_write[4]),
     .write_addr (bin_write_addr[39:32]),
     .write_data (bin_write_data[159:128]),
@@ -441,7 +658,7 @@ module savu_tf (
 
   bin_ram u_bin5 (
     .clk        (clk_main),
-    .rst_n      (rst_main_n),
+    .rst_n      (bin5_rst_n),
     .write      (bin_write[5]),
     .write_addr (bin_write_addr[47:40]),
     .write_data (bin_write_data[191:160]),
@@ -465,7 +682,7 @@ module savu_tf (
 
   dispatcher u_dispatcher (
     .clk           (clk_main),
-    .rst_n         (rst_main_n),
+    .rst_n         (dispatcher_rst_n),
     .enable        (front_enable),
     .close_valid   (close_valid),
     .close_time    (close_time),
@@ -508,7 +725,7 @@ module savu_tf (
 
   engine_repeat u_repeat_eng0 (
     .clk            (clk_main),
-    .rst_n          (rst_main_n),
+    .rst_n          (repeat_eng0_rst_n),
     .lane_data      (lane_data[31:0]),
     .lane_valid     (lane_valid[0]),
     .lane_first     (lane_first[0]),
@@ -535,7 +752,7 @@ module savu_tf (
 
   bist_repeat u_repeat_eng0_bist (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (repeat_eng0_rst_n),
     .en_in    (bist_en),
     .cmd_in   (bist_cmd),
     .addr_in  (bist_addr),
@@ -546,7 +763,7 @@ module savu_tf (
 
   savu_engine u_engine0 (
     .clk        (clk_main),
-    .rst_n      (engine_reset0[1]),
+    .rst_n      (engine0_rst_n),
     .bkt_data   (eng0_bkt_data),
     .bkt_valid  (eng0_bkt_valid),
     .bkt_first  (eng0_bkt_first),
@@ -585,7 +802,7 @@ module savu_tf (
 
   engine_repeat u_repeat_eng1 (
     .clk            (clk_main),
-    .rst_n          (rst_main_n),
+    .rst_n          (repeat_eng1_rst_n),
     .lane_data      (lane_data[63:32]),
     .lane_valid     (lane_valid[1]),
     .lane_first     (lane_first[1]),
@@ -612,7 +829,7 @@ module savu_tf (
 
   bist_repeat u_repeat_eng1_bist (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (repeat_eng1_rst_n),
     .en_in    (bist_en),
     .cmd_in   (bist_cmd),
     .addr_in  (bist_addr),
@@ -623,7 +840,7 @@ module savu_tf (
 
   savu_engine u_engine1 (
     .clk        (clk_main),
-    .rst_n      (engine_reset1[1]),
+    .rst_n      (engine1_rst_n),
     .bkt_data   (eng1_bkt_data),
     .bkt_valid  (eng1_bkt_valid),
     .bkt_first  (eng1_bkt_first),
@@ -662,7 +879,7 @@ module savu_tf (
 
   engine_repeat u_repeat_eng2 (
     .clk            (clk_main),
-    .rst_n          (rst_main_n),
+    .rst_n          (repeat_eng2_rst_n),
     .lane_data      (lane_data[95:64]),
     .lane_valid     (lane_valid[2]),
     .lane_first     (lane_first[2]),
@@ -689,7 +906,7 @@ module savu_tf (
 
   bist_repeat u_repeat_eng2_bist (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (repeat_eng2_rst_n),
     .en_in    (bist_en),
     .cmd_in   (bist_cmd),
     .addr_in  (bist_addr),
@@ -700,7 +917,7 @@ module savu_tf (
 
   savu_engine u_engine2 (
     .clk        (clk_main),
-    .rst_n      (engine_reset2[1]),
+    .rst_n      (engine2_rst_n),
     .bkt_data   (eng2_bkt_data),
     .bkt_valid  (eng2_bkt_valid),
     .bkt_first  (eng2_bkt_first),
@@ -739,7 +956,7 @@ module savu_tf (
 
   engine_repeat u_repeat_eng3 (
     .clk            (clk_main),
-    .rst_n          (rst_main_n),
+    .rst_n          (repeat_eng3_rst_n),
     .lane_data      (lane_data[127:96]),
     .lane_valid     (lane_valid[3]),
     .lane_first     (lane_first[3]),
@@ -766,7 +983,7 @@ module savu_tf (
 
   bist_repeat u_repeat_eng3_bist (
     .clk      (clk_main),
-    .rst_n    (rst_main_n),
+    .rst_n    (repeat_eng3_rst_n),
     .en_in    (bist_en),
     .cmd_in   (bist_cmd),
     .addr_in  (bist_addr),
@@ -777,7 +994,7 @@ module savu_tf (
 
   savu_engine u_engine3 (
     .clk        (clk_main),
-    .rst_n      (engine_reset3[1]),
+    .rst_n      (engine3_rst_n),
     .bkt_data   (eng3_bkt_data),
     .bkt_valid  (eng3_bkt_valid),
     .bkt_first  (eng3_bkt_first),
@@ -806,7 +1023,7 @@ module savu_tf (
 
   track_merger u_track_merger (
     .clk            (clk_main),
-    .rst_n          (rst_main_n),
+    .rst_n          (merger_rst_n),
     .order_push     (order_push),
     .order_engine   (order_engine),
     .order_full     (order_full),
@@ -822,7 +1039,7 @@ module savu_tf (
 
   track_fifo u_track_fifo (
     .clk       (clk_main),
-    .rst_n     (rst_main_n),
+    .rst_n     (fifo_rst_n),
     .in_data   (rec_data),
     .in_valid  (rec_valid),
     .in_ready  (rec_ready),
@@ -840,6 +1057,6 @@ module savu_tf (
 
   // SCAN
   // Chains are stitched in the layout.
-  assign scan_out_top = 8'd0;
+  assign scan_out_top = 9'd0;
 
 endmodule

@@ -19,7 +19,7 @@ module reset_x_tb;
   wire [31:0] reg_rdata;
   wire        bist_done;
   wire        bist_fail;
-  wire [7:0]  scan_out_top;
+  wire [8:0]  scan_out_top;
   wire [7:0]  scan_out_eng0;
   wire [7:0]  scan_out_eng1;
   wire [7:0]  scan_out_eng2;
@@ -63,7 +63,7 @@ module reset_x_tb;
     .bist_mode     (bist_mode),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
-    .scan_in_top   (8'd0),
+    .scan_in_top   (9'd0),
     .scan_out_top  (scan_out_top),
     .scan_in_eng0  (8'd0),
     .scan_in_eng1  (8'd0),
@@ -77,7 +77,7 @@ module reset_x_tb;
 
   // CONTROL OUTPUTS
   wire [10:0] control = {hit_ready, trk_valid, reg_ack, bist_done, bist_fail};
-  wire [39:0] scan_outputs = {scan_out_top, scan_out_eng0, scan_out_eng1, scan_out_eng2, scan_out_eng3};
+  wire [40:0] scan_outputs = {scan_out_top, scan_out_eng0, scan_out_eng1, scan_out_eng2, scan_out_eng3};
 
   integer cycle;
   integer errors = 0;
