@@ -2,7 +2,7 @@
 module bucket_context (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
 
   // CONFIGURATION FROM THE PORT REGISTERS
   input  wire [31:0] cfg_frac,
@@ -63,7 +63,7 @@ module bucket_context (
       clk_gate u_gate (
         .clk         (clk),
         .enable      (snapshot & (snapshot_bank == bank)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
       );
 

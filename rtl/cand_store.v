@@ -4,7 +4,7 @@ module cand_store #(
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
-  input  wire                   test_mode,
+  input  wire                   scan_en,
 
   // FILTER
   input  wire                   write_request,
@@ -90,7 +90,7 @@ module cand_store #(
       clk_gate u_gate (
         .clk         (clk),
         .enable      (finishing | sending),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (kept_clk)
       );
 
@@ -159,7 +159,7 @@ module cand_store #(
   clk_gate u_wdata_gate (
     .clk         (clk),
     .enable      (write_request),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
 

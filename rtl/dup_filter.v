@@ -4,7 +4,7 @@ module dup_filter #(
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
-  input  wire                   test_mode,
+  input  wire                   scan_en,
 
   // CANDIDATE REGISTER
   input  wire                   cand_valid,
@@ -98,7 +98,7 @@ module dup_filter #(
       clk_gate u_gate (
         .clk         (clk),
         .enable      (cand_valid & target[entry]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 

@@ -4,7 +4,7 @@ module hit_loader #(
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
-  input  wire                   test_mode,
+  input  wire                   scan_en,
 
   // QUEUE
   input  wire [7:0]             write_addr,
@@ -171,7 +171,7 @@ module hit_loader #(
         clk_gate u_gate (
           .clk         (clk),
           .enable      (load),
-          .test_enable (test_mode),
+          .test_enable (scan_en),
           .gated_clk   (hit_clk)
         );
 

@@ -29,7 +29,7 @@ module savu_engine #(
   output reg  [1:0]  bist_fail,
 
   // SCAN
-  input  wire        test_mode,
+  input  wire        test_mode,       // no test-mode logic inside; kept so the pins match the plan
   input  wire        scan_en,
   input  wire [7:0]  scan_in,
   output wire [7:0]  scan_out
@@ -138,7 +138,7 @@ module savu_engine #(
   ) u_hit_loader (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .write_addr       (queue_write_addr),
     .info_valid       (info_valid),
     .info_end         (info_end),
@@ -182,7 +182,7 @@ module savu_engine #(
   bucket_context u_bucket_context (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .cfg_frac         (frac_port),
     .cfg_win          (win_port),
     .header_issue     (header_issue),
@@ -359,7 +359,7 @@ module savu_engine #(
   ) u_dup_filter (
     .clk               (clk),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .cand_valid        (cand_valid),
     .cand_finish       (cand_finish),
     .cand_bank         (cand_bank),
@@ -396,7 +396,7 @@ module savu_engine #(
   ) u_cand_store (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .write_request  (write_request),
     .write_keep     (write_keep),
     .write_addr     (write_addr),
