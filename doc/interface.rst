@@ -452,9 +452,9 @@ The register domain's image and toggle registers, and the load enable and
 toggle of the main domain's status snapshot, are reset by a signal that is
 asserted and released through two flops of their own clock, so a reset of one
 domain never tears a word that the other domain is capturing. The snapshot
-data itself keeps its contents through a reset and is loaded only while the
-handshake is idle, so a status read during `rst_n` returns the values from
-before the reset. An access in the first cycle after
+is loaded only while its handshake is idle, so during `rst_n` a status read
+returns either the values from before the reset or the cleared ones, never a
+mix within one register. An access in the first cycle after
 `reg_rst_n` rises is acknowledged once the internal reset has been released,
 three to five cycles later. A hit offered in the first cycle after `rst_n`
 rises is taken once the image has arrived.

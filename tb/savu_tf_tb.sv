@@ -6,7 +6,7 @@ module savu_tf_tb;
   import track_scoreboard::*;
 
   // LATENCY AT THE PORTS
-  localparam int LAT_IN = 7;          // closing marker to the engine's first queue read
+  localparam int LAT_IN = 8;          // closing marker to the engine's first queue read
   localparam int LAT_OUT = 7;         // last filter decision to the first record offered
 
   // LIMITS
@@ -67,9 +67,11 @@ module savu_tf_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
   logic bist_mode = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
   wire bist_done;
   wire bist_fail;
-  wire [7:0] scan_out_top;
+  wire [8:0] scan_out_top;
   wire [7:0] scan_out_eng0;
   wire [7:0] scan_out_eng1;
   wire [7:0] scan_out_eng2;
@@ -90,6 +92,8 @@ module savu_tf_tb;
   logic [7:0] reg_addr_pin = '0;
   logic [31:0] reg_wdata_pin = '0;
   logic bist_mode_pin = 0;
+  logic test_mode_pin = 0;
+  logic scan_en_pin = 0;
 
   always begin
     #0.25;
@@ -100,7 +104,13 @@ module savu_tf_tb;
     reg_addr_pin = reg_addr;
     reg_wdata_pin = reg_wdata;
     bist_mode_pin = bist_mode;
+    test_mode_pin = test_mode;
+    scan_en_pin = scan_en;
   end
+
+  // In test mode scan_clk is a copy of clk, so that both domains capture at
+  // the functional rate.
+  wire scan_clk_pin = test_mode_pin & clk;
 
   savu_tf dut (
     .clk(clk),
@@ -134,13 +144,13 @@ module savu_tf_tb;
     .reg_wdata(reg_wdata_pin),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .scan_clk(1'b0),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .scan_clk(scan_clk_pin),
+    .test_mode(test_mode_pin),
+    .scan_en(scan_en_pin),
     .bist_mode(bist_mode_pin),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
-    .scan_in_top(8'h00),
+    .scan_in_top(9'h000),
     .scan_out_top(scan_out_top),
     .scan_in_eng0(8'h00),
     .scan_out_eng0(scan_out_eng0),
@@ -521,13 +531,15 @@ module savu_tf_tb;
     logic [15:0] pushed_marker [PLANES];
     int empty_marker_percent = 100;     // links without hits that still send the bucket's marker
     int gap_percent = 0;                // buckets followed by skipped coarse times
+    logic [31:0] track_frac = FRAC_RESET;   // plane fractions the tracks are laid out with
+    int time_jitter = 1;                // fine-time spread of jittered middle-plane hits
 
     function automatic int geometry(int p);
       if (p == 0)
         return 0;
       if (p == PLANES - 1)
         return 256;
-      return int'(FRAC_RESET[8*(p-1) +: 8]);
+      return int'(track_frac[8*(p-1) +: 8]);
     endfunction
 
     function automatic void add_track(bucket b, int col, int row, int fine,
@@ -542,7 +554,7 @@ module savu_tf_tb;
         if (p > 0 && p < PLANES - 1 && jitter > 0) begin
           col_p += uniform(-jitter, jitter);
           row_p += uniform(-jitter, jitter);
-          time_p += uniform(-1, 1);
+          time_p += uniform(-time_jitter, time_jitter);
         end
         b.hits[p].push(make_hit(clamp(col_p, 0, 1023), clamp(row_p, 0, 1023),
                                      clamp(time_p, 0, 127), uniform(0, 15)));
@@ -624,6 +636,132 @@ module savu_tf_tb;
       // an identical first-plane hit in another slot gives tied scores
       if (chance(25))
         b.hits[0].push(b.hits[0].at(0));
+      shuffle_planes(b);
+      return b;
+    endfunction
+
+    // SLOTS hits on every plane around one line, so that most of the 36
+    // seeds find hits and the candidates are duplicates of each other with
+    // scores that differ by a few counts. The hits nearest the line sit in
+    // the end slots of seed best, which then usually survives the later
+    // duplicates. A repeated hit gives tied scores.
+    function automatic bucket crowd_bucket(int best);
+      bucket b;
+      int col;
+      int row;
+      int fine;
+      int col_slope;
+      int row_slope;
+      int spread;
+      b = new(0);
+      col = uniform(40, 960);
+      row = uniform(40, 960);
+      fine = uniform(20, 100);
+      col_slope = uniform(-10, 10);
+      row_slope = uniform(-10, 10);
+      spread = uniform(2, 6);
+      for (int p = 0; p < PLANES; p++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          int near;
+          int offset;
+          near = (p == 0 && i == best / SLOTS) || (p == PLANES - 1 && i == best % SLOTS) ||
+                 (p > 0 && p < PLANES - 1 && i == 0);
+          offset = near ? 1 : spread;
+          b.hits[p].push(make_hit(
+            clamp(predict(col, col + col_slope, geometry(p)) + uniform(-offset, offset), 0, 1023),
+            clamp(predict(row, row + row_slope, geometry(p)) + uniform(-offset, offset), 0, 1023),
+            clamp(fine + uniform(-1, 1), 0, 127), uniform(0, 15)));
+        end
+        if (p > 0 && p < PLANES - 1)
+          shuffle_plane(b, p);
+      end
+      if (chance(30)) begin
+        int p;
+        int from;
+        int to;
+        p = uniform(0, PLANES - 1);
+        from = uniform(0, SLOTS - 1);
+        to = uniform(0, SLOTS - 1);
+        b.hits[p].put(to, b.hits[p].at(from));
+      end
+      return b;
+    endfunction
+
+    // Two parallel lines a few columns apart, three end hits on each. A
+    // middle plane has either a hit on each line or one hit between them,
+    // so candidates from different end hits often share exactly three
+    // planes, one short of a duplicate.
+    function automatic bucket pair_bucket();
+      bucket b;
+      int col;
+      int row;
+      int fine;
+      int col_slope;
+      int row_slope;
+      int gap;
+      b = new(0);
+      col = uniform(40, 960);
+      row = uniform(40, 960);
+      fine = uniform(20, 100);
+      col_slope = uniform(-10, 10);
+      row_slope = uniform(-10, 10);
+      gap = uniform(3, 8);
+      for (int p = 0; p < PLANES; p++) begin
+        int col_p;
+        int row_p;
+        col_p = predict(col, col + col_slope, geometry(p));
+        row_p = predict(row, row + row_slope, geometry(p));
+        if (p == 0 || p == PLANES - 1) begin
+          for (int i = 0; i < SLOTS; i++)
+            b.hits[p].push(make_hit(clamp(col_p + (i % 2) * gap + uniform(-1, 1), 0, 1023),
+                                    clamp(row_p + uniform(-1, 1), 0, 1023), fine, uniform(0, 15)));
+        end else if (chance(50)) begin
+          b.hits[p].push(make_hit(clamp(col_p, 0, 1023), row_p, fine, uniform(0, 15)));
+          b.hits[p].push(make_hit(clamp(col_p + gap, 0, 1023), row_p, fine, uniform(0, 15)));
+        end else begin
+          b.hits[p].push(make_hit(clamp(col_p + gap / 2, 0, 1023), row_p, fine, uniform(0, 15)));
+        end
+      end
+      shuffle_planes(b);
+      return b;
+    endfunction
+
+    // Fine times of the end planes drawn apart, so the time prediction
+    // differs from plane to plane. Some middle planes get a hit on the
+    // predicted place but outside the time window, and some tracks lose their
+    // own middle hit to it.
+    function automatic bucket fine_time_bucket(int count, int win_time);
+      bucket b;
+      b = new(0);
+      for (int i = 0; i < count; i++) begin
+        int first_time;
+        first_time = uniform(0, 127);
+        add_track(b, i * 128 + uniform(14, 100), uniform(50, 970), first_time,
+                  uniform(-12, 12), uniform(-40, 40), uniform(0, 127) - first_time, 1);
+      end
+      for (int i = 0; i < count; i++) begin
+        if (chance(40)) begin
+          int p;
+          int offset;
+          logic [31:0] first;
+          logic [31:0] last;
+          logic [31:0] word;
+          p = uniform(1, PLANES - 2);
+          first = b.hits[0].at(i);
+          last = b.hits[PLANES-1].at(i);
+          offset = win_time + uniform(1, 50);
+          if (chance(50))
+            offset = -offset;
+          word = make_hit(predict(hit_col(first), hit_col(last), geometry(p)),
+                          predict(hit_row(first), hit_row(last), geometry(p)),
+                          clamp(predict(hit_time(first), hit_time(last), geometry(p)) + offset, 0, 127),
+                          uniform(0, 15));
+          if (chance(30))
+            b.hits[p].put(i, word);
+          else
+            b.hits[p].push(word);
+        end
+      end
       shuffle_planes(b);
       return b;
     endfunction
@@ -875,6 +1013,54 @@ module savu_tf_tb;
         reg_expect(ADDR_ID, ID_VALUE, "access in the first cycle after rst_n");
       join_none
       check_links_return(released);
+    endtask
+
+    // With test_mode high and scan_en low, scan_clk clocks both domains and
+    // the resets act directly. The register port then runs on scan_clk too,
+    // so the section makes no register access. Every clock gate is open in
+    // test mode, so the gated hit and candidate registers load in every cycle
+    // and only traffic without filed hits gives the functional result: words
+    // dropped before the first marker, then markers alone.
+    task automatic test_mode_traffic(int count);
+      longint words_before;
+      while (reg_busy)
+        @(posedge reg_clk);
+      between_edges();
+      rst_n = 0;
+      reg_rst_n = 0;
+      main_domain_cleared();
+      register_domain_cleared();
+      repeat (2)
+        @(posedge reg_clk);
+      test_mode = 1;
+      scan_en = 0;
+      repeat (RESET_REG_CYCLES)
+        @(posedge reg_clk);
+      off_clock_edges();
+      rst_n = 1;
+      reg_rst_n = 1;
+      reg_release_cycle = reg_cycle;
+      board.timeline.settle($realtime + 16 * REG_PERIOD);
+      words_before = words_taken;
+      check_links_return(reg_cycle);
+      for (int k = 0; k < PLANES; k++)
+        for (int i = 0; i <= k; i++)
+          stream[k].push(make_hit(uniform(0, 1023), uniform(0, 1023), uniform(0, 127), k));
+      for (int i = 0; i < count; i++)
+        close_all();
+      drain("test mode");
+      if (words_taken - words_before != count * PLANES + PLANES * (PLANES + 1) / 2 + PLANES)
+        fail($sformatf("%0d words taken in test mode", words_taken - words_before));
+
+      between_edges();
+      rst_n = 0;
+      reg_rst_n = 0;
+      main_domain_cleared();
+      register_domain_cleared();
+      repeat (2)
+        @(posedge reg_clk);
+      test_mode = 0;
+      reset_both(RESET_REG_CYCLES * REG_PERIOD);
     endtask
 
     bit register_reset_done = 0;
@@ -1168,6 +1354,21 @@ module savu_tf_tb;
       if (order_cases < 40 || tie_cases < 40)
         fail("too few duplicate cases found");
       drain("duplicates");
+
+      // Full buckets back to back, so every engine fills its whole filter
+      // list. Engines take buckets in turn, so the best seed moves on every
+      // fourth bucket and each engine sees it at every index.
+      for (int i = 0; i < 4 * SLOTS * SLOTS; i++) begin
+        emit(crowd_bucket((i / 4) % (SLOTS * SLOTS)));
+        while (longest_stream() > 150)
+          @(posedge clk);
+      end
+      for (int i = 0; i < 80; i++) begin
+        emit(pair_bucket());
+        while (longest_stream() > 150)
+          @(posedge clk);
+      end
+      drain("crowded buckets");
       check_counters("duplicates");
     endtask
 
@@ -1181,6 +1382,22 @@ module savu_tf_tb;
       for (int i = 0; i < 80; i++)
         emit(random_bucket());
       drain("wrap");
+
+      // carries into bits 12 and 13 of the coarse time
+      next_coarse = 16'd4090;
+      for (int i = 0; i < 16; i++)
+        emit(random_bucket());
+      next_coarse = 16'd12282;
+      for (int i = 0; i < 16; i++)
+        emit(random_bucket());
+      drain("coarse time carries");
+
+      // Skipped coarse times must not hold the links, so a gap of most of
+      // half the range has to pass well within the drain's progress limit.
+      next_coarse = next_coarse + 16'd28000;
+      for (int i = 0; i < 10; i++)
+        emit(straight_bucket(3, 1));
+      drain("long gap");
 
       // overflow, empty planes and one-hit planes
       for (int i = 0; i < 60; i++) begin
@@ -1238,6 +1455,9 @@ module savu_tf_tb;
       push_marker(1, 16'd200 + 16'd32766);
       stream[1].push(make_hit(300, 300, 30, 2));
       push_marker(1, 16'd201);
+      // the far marker must meet the base at 190, before the other links close that bucket
+      while (stream[1].size() > 2)
+        @(negedge clk);
       for (int k = 0; k < PLANES; k++)
         if (k != 1)
           push_marker(k, 16'd201);
@@ -1344,6 +1564,7 @@ module savu_tf_tb;
     endtask
 
     image_t image_choice [4];
+    image_t time_images [4];
 
     task automatic write_image(image_t image);
       reg_write_word(ADDR_FRAC, image.frac);
@@ -1358,6 +1579,29 @@ module savu_tf_tb;
       image_choice[2] = '{frac: 32'hC89E6236, win: 24'h040505};
       image_choice[3] = '{frac: FRAC_RESET, win: 24'h080202};
       start_block(0);
+
+      // fine time across the planes under tight time windows, with every
+      // fraction bit both set and clear
+      time_images[0] = '{frac: FRAC_RESET, win: 24'h000404};
+      time_images[1] = '{frac: ~FRAC_RESET, win: 24'h010404};
+      time_images[2] = '{frac: 32'hE0C0684C, win: 24'h020505};
+      time_images[3] = '{frac: 32'hC89E6236, win: 24'h010303};
+      foreach (time_images[i]) begin
+        write_image(time_images[i]);
+        repeat (10)
+          @(posedge reg_clk);
+        track_frac = time_images[i].frac;
+        time_jitter = int'(time_images[i].win[23:16]);
+        for (int j = 0; j < 40; j++)
+          emit(fine_time_bucket(uniform(1, 5), int'(time_images[i].win[23:16])));
+        drain("fine time");
+      end
+      track_frac = FRAC_RESET;
+      time_jitter = 1;
+      write_image(IMAGE_RESET);
+      repeat (10)
+        @(posedge reg_clk);
+
       link_rate = 90;
       ready_rate = 90;
       for (int k = 0; k < PLANES; k++)
@@ -1499,6 +1743,13 @@ module savu_tf_tb;
         @(posedge clk);
       drain("resets");
       check_counters("resets");
+
+      // capture in test mode, then functional mode again
+      test_mode_traffic(40);
+      for (int i = 0; i < 40; i++)
+        emit(random_bucket());
+      drain("after test mode");
+      check_counters("after test mode");
     endtask
 
     // Engines take buckets in turn, so runs of four give every engine a full
@@ -1537,6 +1788,34 @@ module savu_tf_tb;
         end
         drain("bucket banks");
       end
+
+      // A bank keeps its hits until its next bucket overwrites them. The same
+      // tracks come back with one end-plane hit fewer on every second bucket
+      // of an engine, so a slot count one too high meets a stale hit that
+      // completes a real track. With eight buckets ahead of it, each series
+      // starts two places from the last in every engine's eight bucket info
+      // entries.
+      ready_rate = 100;
+      link_rate = 100;
+      for (int series = 0; series < 8; series++) begin
+        bucket full;
+        int plane;
+        plane = series < 4 ? 0 : PLANES - 1;
+        for (int i = 0; i < 8; i++)
+          emit(straight_bucket(2, 1));
+        full = straight_bucket(SLOTS, 0);
+        for (int count = SLOTS; count > 0; count--) begin
+          for (int i = 0; i < 8; i++) begin
+            bucket b;
+            b = copy_bucket(full);
+            b.hits[plane].clear();
+            for (int slot = 0; slot < count; slot++)
+              b.hits[plane].push(full.hits[plane].at(slot));
+            emit(b);
+          end
+        end
+      end
+      drain("stale slots");
       check_counters("banks");
     endtask
 
