@@ -3,7 +3,6 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
-include checks.mk
 
 ENGINE := build/savu_engine
 TOP := build/savu_tf
@@ -128,3 +127,6 @@ clean-engine:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Own checks, after the level folders are named
+include checks.mk
