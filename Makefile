@@ -13,6 +13,7 @@ ENGINE_VIEWS := $(ENGINE)/savu_engine.lef $(ENGINE)/savu_engine_slow_1p08V_125C.
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: all synth-engine place-engine views-engine synth-top place-top clock-engine clock-top
+.PHONY: global-route-engine route-engine gds-engine global-route-top
 .PHONY: check-engine check-top early-engine early-top early-top-netlist pictures ci clean-engine clean-top FORCE
 
 all: place-engine place-top
@@ -24,6 +25,10 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/6_place.odb
 clock-engine: $(ENGINE)/7_clock.odb
 clock-top: $(TOP)/7_clock.odb
+global-route-engine: $(ENGINE)/8_global_route.odb
+route-engine: $(ENGINE)/final.odb
+gds-engine: $(ENGINE)/final.gds
+global-route-top: $(TOP)/8_global_route.odb
 
 # INPUT STAMPS
 # A stamp holds a hash of its inputs' content and is rewritten only when that hash changes, so that a
@@ -74,7 +79,8 @@ $(eval $(call stage_rules,savu_engine,7_clock,flow/savu_engine/clock.tcl,$(ENGIN
 $(eval $(call stage_rules,savu_engine,8_global_route,flow/global_route.tcl,$(ENGINE)/7_clock.odb,placement power_grid clocked timed))
 $(eval $(call stage_rules,savu_engine,9_antennas,flow/antennas.tcl,$(ENGINE)/8_global_route.odb,placement power_grid clocked timed))
 $(eval $(call stage_rules,savu_engine,10_route,flow/detail_route.tcl,$(ENGINE)/9_antennas.odb,placement power_grid routed route_violations antennas clocked timed))
-$(eval $(call stage_rules,savu_engine,11_fill,flow/fill.tcl,$(ENGINE)/10_route.odb,placement power_grid routed route_violations antennas))
+$(eval $(call stage_rules,savu_engine,11_eco,flow/savu_engine/eco.tcl,$(ENGINE)/10_route.odb,placement power_grid routed route_violations antennas clocked timed))
+$(eval $(call stage_rules,savu_engine,12_fill,flow/fill.tcl,$(ENGINE)/11_eco.odb,placement power_grid routed route_violations antennas))
 
 $(eval $(call stage_rules,savu_tf,1_floorplan,flow/savu_tf/floorplan.tcl,$(TOP)/synth.v $(ENGINE_VIEWS),clocked timed))
 $(eval $(call stage_rules,savu_tf,2_scan,flow/scan.tcl,$(TOP)/1_floorplan.odb,clocked))
@@ -83,10 +89,33 @@ $(eval $(call stage_rules,savu_tf,4_global_place,flow/global_place.tcl,$(TOP)/3_
 $(eval $(call stage_rules,savu_tf,5_stitch,flow/stitch.tcl,$(TOP)/4_global_place.odb,clocked))
 $(eval $(call stage_rules,savu_tf,6_place,flow/place.tcl,$(TOP)/5_stitch.odb,placement power_grid clocked timed))
 $(eval $(call stage_rules,savu_tf,7_clock,flow/savu_tf/clock.tcl,$(TOP)/6_place.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_tf,8_global_route,flow/global_route.tcl,$(TOP)/7_clock.odb,placement power_grid clocked timed))
+
+# FINAL DATABASE
+# The last stage that changed the routed engine gives the database that sign-off and the views read.
+ENGINE_LAST := $(ENGINE)/12_fill
+
+$(ENGINE)/final.odb $(ENGINE)/final.def &: $(ENGINE_LAST).odb
+	cp $(ENGINE_LAST).odb $(ENGINE)/final.odb
+	cp $(ENGINE_LAST).def $(ENGINE)/final.def
+
+# GDS
+# The kit's cell and SRAM layouts fill the cells of the routed DEF.
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ENGINE_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
+  $(KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+ENGINE_CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds \
+  $(KIT)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(ENGINE)/final.gds: $(ENGINE)/final.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$< -rd top=savu_engine -rd lefs="$(ENGINE_LEFS)" \
+	  -rd cells="$(ENGINE_CELL_GDS)" -rd tech=$(KIT)/sg13g2.lyt -rd out=$@ > $(ENGINE)/gds.log 2>&1 \
+	  || { tail -20 $(ENGINE)/gds.log; exit 1; }
 
 # ENGINE VIEWS
-# The top places against the placed engine's abstract and timing model.
-$(ENGINE)/views.stamp: $(ENGINE)/6_place.odb flow/views.tcl $(FLOW_LIB) FORCE
+# The top places against the routed engine's abstract and timing model.
+$(ENGINE)/views.stamp: $(ENGINE)/final.odb flow/views.tcl $(FLOW_LIB) FORCE
 	$(call stamp)
 
 $(ENGINE_VIEWS) &: $(ENGINE)/views.stamp
@@ -116,11 +145,15 @@ early-top-netlist: $(TOP)/synth.v $(ENGINE_VIEWS)
 ci: check-engine equiv-engine early-engine early-top-netlist xcheck function-engine function-top
 
 # PICTURES
-pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png
+pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png $(NOTES)/savu_engine_route.png
 
 $(NOTES)/%_place.png: build/%/6_place.odb flow/picture.tcl
 	@mkdir -p $(NOTES)
 	LEVEL=$* DEF=build/$*/6_place.def IMAGE=$@ $(OPENROAD) flow/picture.tcl > build/$*/picture.log 2>&1
+
+$(NOTES)/%_route.png: build/%/final.odb flow/picture.tcl
+	@mkdir -p $(NOTES)
+	LEVEL=$* DEF=build/$*/final.def IMAGE=$@ $(OPENROAD) flow/picture.tcl > build/$*/picture_route.log 2>&1
 
 clean-engine:
 	rm -rf $(ENGINE)

@@ -22,6 +22,16 @@ if {[llength $reset_buffers]} {
 puts "reset trees: [llength $reset_buffers] buffers removed"
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Each switching port meets one buffer. Inputs under case analysis in the functional mode are left out
+# by buffer_ports, so those that switch in another mode get theirs by name, kept from later repairs.
+buffer_ports
+foreach name $mode_inputs {
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $port_buffer \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+  set_dont_touch $buffer
+}
+
 # REPAIR
 # The scan enable is held by case analysis in functional mode, so its tree is built with -case_ports.
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin

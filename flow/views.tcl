@@ -4,7 +4,7 @@ source flow/$::env(LEVEL)/setup.tcl
 # One corner a session, because with several loaded every view takes the slow clock-to-output.
 set corner $::env(CORNER)
 read_libraries $corner
-read_db $build/6_place.odb
+read_db $build/final.odb
 
 # The views are timed without the drivers of the ports, because the top counts its own.
 set source [open constraints/$level/func.sdc]
@@ -14,10 +14,10 @@ regsub -all -line {^set_driving_cell .*$} $text {} text
 set copy [open $build/views.sdc w]
 puts $copy $text
 close $copy
+set ::clock_tree_built 1
 read_sdc $build/views.sdc
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
+file mkdir $build/parasitics
+extract_routed $build/parasitics/views $corner
 
 write_abstract_lef $build/$level.lef
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -207,3 +207,22 @@ proc keep_read_registers {macros halo depth} {
   }
   return $count
 }
+
+# Tracks of every routing layer. The named lower layers are put in step with the rows and sites, because
+# the kit's own offsets and its other-direction pitches miss the cells' pin grid.
+proc make_row_tracks {layers x_pitch y_pitch} {
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  lassign [$row getOrigin] row_x row_y
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x_offset [expr {fmod(double($row_x - [$die xMin]) / $dbu, $x_pitch)}]
+  set y_offset [expr {fmod(double($row_y - [$die yMin]) / $dbu, $y_pitch)}]
+  foreach layer [routing_layers] {
+    set name [$layer getName]
+    if {$name in $layers} {
+      make_tracks $name -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+    } else {
+      make_tracks $name
+    }
+  }
+}

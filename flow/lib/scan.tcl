@@ -141,6 +141,10 @@ proc stitch_chain {flops in_port out_port} {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $tied
+    } elseif {[$block findBTerm [$tied getName]] ne "NULL"} {
+      # A tie net that still feeds logic keeps the name of a port that it no longer drives, which a
+      # netlist reader then joins to that port as a second driver.
+      $tied rename "[string map {[ _ ] {}} [$tied getName]]_tie"
     }
   }
   return [llength $flops]

@@ -21,7 +21,7 @@ lassign [core_box] core_left core_bottom core_right core_top
 lassign [die_box] die_left die_bottom die_right die_top
 set die_width [expr {$die_right - $die_left}]
 puts "floorplan: cells [format %.0f $cell_area] um2 planned, macros [format %.0f $macro_area] um2, core [format %.2f [expr {$core_right - $core_left}]] x [format %.2f [expr {$core_top - $core_bottom}]] um"
-make_tracks
+make_row_tracks $row_track_layers $site_width $track_step_y
 set_routing_layers -signal $signal_layers
 
 # MACROS

@@ -18,6 +18,9 @@ set macro_channel 50.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set signal_layers Metal2-Metal5
+set row_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set site_width 0.48
+set track_step_y 0.42
 
 # POWER GRID
 set metal4_pitch 60.0
@@ -33,6 +36,9 @@ set scan_band 40.0
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer sg13g2_buf_2
+# Inputs that functional mode holds by case analysis and another mode switches.
+set mode_inputs {bist_en}
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
@@ -43,3 +49,20 @@ set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.15
 # Hold into the SRAMs needs more than the cells alone.
 set hold_margin 0.1
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from the global router. Metal2 is crowded by the cells' pins
+# and slows the detailed router most, so it gets the largest share.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_corners {slow_1p08V_125C fast_1p32V_m40C}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# ECO
+# Setup margin on extracted wires at the slow corner, so that sign-off's own extraction keeps slack.
+set eco_setup_margin 0.1
+
+# FILL
+set fill_input 11_eco
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -59,7 +59,7 @@ lassign [die_box] die_left die_bottom die_right die_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 puts "floorplan: cells [format %.0f $cell_area] um2 planned, macros [format %.0f $memory_area] um2, die [format %.2f $die_width] x [format %.2f $die_height] um"
-make_tracks
+make_row_tracks $row_track_layers $site_width $track_step_y
 set_routing_layers -signal $signal_layers
 
 # KEEP-OUT

@@ -20,6 +20,9 @@ set keep_out_height_share [expr {1.0 / 3}]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set signal_layers Metal2-TopMetal1
+set row_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set site_width 0.48
+set track_step_y 0.42
 
 # Cells kept at each engine's pin edge (%d is the engine): the output registers of its dispatcher lane
 # and its repeater registers. The lanes' read control shares the bins' arbiter, so it stays central.
@@ -44,6 +47,9 @@ set scan_band 60.0
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer sg13g2_buf_2
+# Inputs that functional mode holds by case analysis and another mode switches: none at the top.
+set mode_inputs {}
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
@@ -54,3 +60,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.15
 # Hold into the SRAMs needs more than the cells alone.
 set hold_margin 0.1
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from the global router, most on the crowded Metal2.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_corners {slow_1p08V_125C fast_1p32V_m40C}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
