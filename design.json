@@ -19,6 +19,7 @@
     "rtl/savu_engine.v",
     "rtl/clk_mux.v",
     "rtl/rst_sync.v",
+    "rtl/rst_pipe.v",
     "rtl/hit_port.v",
     "rtl/bin_ram.v",
     "rtl/bucket_sorter.v",

@@ -36,6 +36,7 @@
     "files": [
       "rtl/clk_mux.v",
       "rtl/rst_sync.v",
+      "rtl/rst_pipe.v",
       "rtl/hit_port.v",
       "rtl/bin_ram.v",
       "rtl/bucket_sorter.v",

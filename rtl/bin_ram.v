@@ -44,10 +44,8 @@ module bin_ram (
   end
 
   // The two ports never meet on one address, because a bucket is only read
-  // after it has closed and only written again after it has been freed. The
-  // check samples on the falling edge, after the first rising edge has
-  // applied the reset, so a start with every flop at 1 cannot trip it.
-  always @(negedge clk) begin
+  // after it has closed and only written again after it has been freed.
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_q & read_q & (write_addr_q == read_addr_q)));
     end

@@ -116,9 +116,8 @@ module savu_tf (
 
   // UNIT RESETS
   // Each unit takes the main reset through a two-flop pipeline placed beside it.
-  // All pipelines have the same depth, so every unit leaves reset at the same edge.
-  // They are rst_sync instances for its test-mode bypass, so that shifting through
-  // these flops never resets a unit.
+  // The pin asserts every pipeline at once, and all of them release two edges
+  // after the main synchronizer, so every unit leaves reset on the same edge.
   wire hit_port0_rst_n;
   wire hit_port1_rst_n;
   wire hit_port2_rst_n;
@@ -148,198 +147,226 @@ module savu_tf (
   wire engine2_rst_n;
   wire engine3_rst_n;
 
-  rst_sync u_reset_hit_port0 (
+  rst_pipe u_reset_hit_port0 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (hit_port0_rst_n)
   );
 
-  rst_sync u_reset_hit_port1 (
+  rst_pipe u_reset_hit_port1 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (hit_port1_rst_n)
   );
 
-  rst_sync u_reset_hit_port2 (
+  rst_pipe u_reset_hit_port2 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (hit_port2_rst_n)
   );
 
-  rst_sync u_reset_hit_port3 (
+  rst_pipe u_reset_hit_port3 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (hit_port3_rst_n)
   );
 
-  rst_sync u_reset_hit_port4 (
+  rst_pipe u_reset_hit_port4 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (hit_port4_rst_n)
   );
 
-  rst_sync u_reset_hit_port5 (
+  rst_pipe u_reset_hit_port5 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (hit_port5_rst_n)
   );
 
-  rst_sync u_reset_sorter (
+  rst_pipe u_reset_sorter (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (sorter_rst_n)
   );
 
-  rst_sync u_reset_bin0 (
+  rst_pipe u_reset_bin0 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bin0_rst_n)
   );
 
-  rst_sync u_reset_bin1 (
+  rst_pipe u_reset_bin1 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bin1_rst_n)
   );
 
-  rst_sync u_reset_bin2 (
+  rst_pipe u_reset_bin2 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bin2_rst_n)
   );
 
-  rst_sync u_reset_bin3 (
+  rst_pipe u_reset_bin3 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bin3_rst_n)
   );
 
-  rst_sync u_reset_bin4 (
+  rst_pipe u_reset_bin4 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bin4_rst_n)
   );
 
-  rst_sync u_reset_bin5 (
+  rst_pipe u_reset_bin5 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bin5_rst_n)
   );
 
-  rst_sync u_reset_dispatcher (
+  rst_pipe u_reset_dispatcher (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (dispatcher_rst_n)
   );
 
-  rst_sync u_reset_merger (
+  rst_pipe u_reset_merger (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (merger_rst_n)
   );
 
-  rst_sync u_reset_fifo (
+  rst_pipe u_reset_fifo (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (fifo_rst_n)
   );
 
-  rst_sync u_reset_bist (
+  rst_pipe u_reset_bist (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bist_rst_n)
   );
 
-  rst_sync u_reset_bist_north (
+  rst_pipe u_reset_bist_north (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bist_north_rst_n)
   );
 
-  rst_sync u_reset_bist_south (
+  rst_pipe u_reset_bist_south (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bist_south_rst_n)
   );
 
-  rst_sync u_reset_bist_fifo (
+  rst_pipe u_reset_bist_fifo (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (bist_fifo_rst_n)
   );
 
-  rst_sync u_reset_repeat_eng0 (
+  rst_pipe u_reset_repeat_eng0 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (repeat_eng0_rst_n)
   );
 
-  rst_sync u_reset_repeat_eng1 (
+  rst_pipe u_reset_repeat_eng1 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (repeat_eng1_rst_n)
   );
 
-  rst_sync u_reset_repeat_eng2 (
+  rst_pipe u_reset_repeat_eng2 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (repeat_eng2_rst_n)
   );
 
-  rst_sync u_reset_repeat_eng3 (
+  rst_pipe u_reset_repeat_eng3 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (repeat_eng3_rst_n)
   );
 
-  rst_sync u_reset_engine0 (
+  rst_pipe u_reset_engine0 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (engine0_rst_n)
   );
 
-  rst_sync u_reset_engine1 (
+  rst_pipe u_reset_engine1 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (engine1_rst_n)
   );
 
-  rst_sync u_reset_engine2 (
+  rst_pipe u_reset_engine2 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (engine2_rst_n)
   );
 
-  rst_sync u_reset_engine3 (
+  rst_pipe u_reset_engine3 (
     .clk       (clk_main),
-    .rst_in_n  (rst_main_n),
+    .rst_in_n  (rst_n),
+    .release_n (rst_main_n),
     .test_mode (test_mode),
     .rst_out_n (engine3_rst_n)
   );

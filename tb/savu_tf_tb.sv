@@ -85,8 +85,10 @@ module savu_tf_tb;
   // Class code that writes a variable does not wake the design in Verilator, so the
   // sequences' values reach the pins through this module-level copy, at most
   // 0.25 ns late.
-  logic rst_n_pin = 0;
-  logic reg_rst_n_pin = 0;
+  // The resets start high and fall at the first copy, so that the flops see
+  // an edge on their asynchronous reset whatever state they start in.
+  logic rst_n_pin = 1;
+  logic reg_rst_n_pin = 1;
   logic reg_req_pin = 0;
   logic reg_write_pin = 0;
   logic [7:0] reg_addr_pin = '0;
