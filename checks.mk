@@ -28,3 +28,25 @@ scan-top: $(TOP)/7_clock.odb $(ENGINE)/7_clock.odb
 
 equiv-engine: $(ENGINE)/5_stitch.odb
 	tools/equiv.sh savu_engine 5_stitch
+
+# SIGN-OFF
+# Every level from its RTL to GDS, then the sign-off command and the own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+# The engine's run comes first, since the top's levels check reads it.
+.PHONY: signoff signoff-engine signoff-top
+
+signoff: signoff-engine signoff-top
+
+signoff-engine: $(ENGINE)/final.gds $(ENGINE_VIEWS) $(ENGINE)/7_clock.odb
+	status=0; \
+	signoff run signoff/savu_engine.toml -j 8 || status=1; \
+	signoff run signoff/savu_engine_bist.toml -j 8 --out build/signoff/savu_engine_bist || status=1; \
+	scripts/scan_shift.py savu_engine || status=1; \
+	exit $$status
+
+signoff-top: signoff-engine $(TOP)/final.gds
+	status=0; \
+	signoff run signoff/savu_tf.toml -j 8 || status=1; \
+	scripts/scan_shift.py savu_tf || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	exit $$status
