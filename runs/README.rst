@@ -81,3 +81,30 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none
      - 
      - 
+   * - 08_mutants
+     - both
+     - mutants and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 09_engine_route
+     - engine
+     - GDS and sign-off
+     - +0.346
+     - 0
+     - +0.067
+     - none over the real tracks
+     - 0
+     - 636,339
+   * - 10_engine_signoff
+     - engine
+     - sign-off, SIGNOFF PASS
+     - +0.389
+     - 0
+     - +0.070
+     - none
+     - 0
+     - 636,339
