@@ -133,7 +133,7 @@ netlists and layouts are planned where the row says so.
        the port not under test.
      - `test=bist` with link traffic offered throughout, on the RTL and the
        netlist
-     - RTL pass, netlist planned
+     - RTL pass; passes on the engine netlists in the engine sign-off run; top netlist open
    * - S1
      - A plane without hits could hang the block. With base 100 and every
        link at marker 100, plane 3 silent until 140 and the others at 132

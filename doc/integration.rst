@@ -24,27 +24,27 @@ Views
    * - GDS
      - engine, top
      - top merged with the four engines
-     - not yet available
+     - engine built and signed off (``make gds-engine``), top not yet available
    * - LEF
      - engine, top
      - no obstruction over the keep-out
-     - not yet available
+     - engine built (``make views-engine``), top not yet available
    * - Liberty
      - engine, top
      - one a corner, slow (1.08 V, 125 °C) and fast (1.32 V, −40 °C)
-     - not yet available
+     - engine built, one corner a session, top not yet available
    * - netlist
      - engine, top
      - with scan chains stitched
-     - not yet available
+     - engine built, top not yet available
    * - SPEF
      - engine, top
      - slow corner with maximum RC, fast corner with minimum RC
-     - not yet available
+     - engine extracted in its sign-off run, top not yet available
    * - SDC
      - engine, top
      - one a mode: `func`, `bist`, `shift`
-     - engine written, top not yet available
+     - both levels written
 
 Flat timing across both levels with extracted parasitics, in every mode, is
 delivered with the views. It has not been run yet.
@@ -124,8 +124,10 @@ functions are specified in the Savu-TF interface, sections "Top ports",
      - register
      - fail flag of each of the 16 macros
 
-Every chain holds at most 800 flops and stays in one clock domain. The
-chain lengths are not yet available. Shift is the only scan mode that is
+Every chain holds at most 800 flops and stays in one clock domain. Each
+engine has 8 chains of 441 or 442 flops, and the top's main domain 8 chains of
+788 or 789 flops with the ninth (469 flops) on `reg_clk`, as stitched in the
+last builds. Shift is the only scan mode that is
 timed.
 
 Mode sequences
@@ -167,7 +169,9 @@ The block's static drop limit of 3% counts from those strap ends. It is split
 into at most 2.0% in the top and at most 1.0% inside each engine. Both are
 checked in functional mode and in BIST mode, where all 16 macros run at once
 and draw more current than in functional use. The chip's feed should be sized
-for BIST mode. Currents and measured drops are not yet available.
+for BIST mode. Inside an engine the sign-off run measured 0.064% on VDD and
+0.070% on VSS in functional mode, and 0.070% in BIST mode. The top's drop is
+not yet measured.
 
 Keep-out
 --------
