@@ -48,5 +48,15 @@ signoff-top: signoff-engine $(TOP)/final.gds
 	status=0; \
 	signoff run signoff/savu_tf.toml -j 8 || status=1; \
 	scripts/scan_shift.py savu_tf || status=1; \
-	scripts/flat_timing.sh || status=1; \
+	scripts/flat_timing.sh savu_tf savu_engine || status=1; \
 	exit $$status
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, linked flat, in every mode and corner.
+.PHONY: flat-engine flat
+
+flat-engine:
+	scripts/flat_timing.sh savu_engine
+
+flat:
+	scripts/flat_timing.sh savu_tf savu_engine
