@@ -7,11 +7,12 @@ endef
 # PLACE AND ROUTE
 # Every stage runs under --no-guess, so that a constraint that matches nothing or an endpoint left
 # unconstrained stops it. These may pass: LPN-0082 (no extraction rules, before routing), STA-3792 and
-# STA-3793 (engine pins that share a net or are tied, which the engine's timing model cannot see), and
-# STA-1556 (a report without a corner takes the first, where the clock stage loads two), and DRT-9890
-# (LEF rules that no routing step holds: preferred enclosures, metal density and current density, which
-# the fill and the sign-off decks judge instead).
-PNR_ALLOW := LPN-0082,STA-3792,STA-3793,STA-1556,DRT-9890
+# STA-3793 (engine pins that share a net or are tied, which the engine's timing model cannot see),
+# STA-1556 (a report without a corner takes the first, where the clock stage loads two), DRT-9890 (LEF
+# rules that no routing step holds: preferred enclosures, metal density and current density, which
+# the fill and the sign-off decks judge instead), and ANT-9312 (the engine's test_mode pin drives no
+# gate inside the engine, so its abstract gives no gate area; the top puts a diode at the pin anyway).
+PNR_ALLOW := LPN-0082,STA-3792,STA-3793,STA-1556,DRT-9890,ANT-9312
 
 # $(1) level, $(2) stage script, $(3) laypnr's end-of-run checks, $(4) log and record without suffix
 define pnr_stage
