@@ -13,7 +13,7 @@ ENGINE_VIEWS := $(ENGINE)/savu_engine.lef $(ENGINE)/savu_engine_slow_1p08V_125C.
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: all synth-engine place-engine views-engine synth-top place-top clock-engine clock-top
-.PHONY: global-route-engine route-engine gds-engine global-route-top
+.PHONY: global-route-engine route-engine gds-engine global-route-top route-top gds-top
 .PHONY: check-engine check-top early-engine early-top early-top-netlist pictures ci clean-engine clean-top FORCE
 
 all: place-engine place-top
@@ -29,6 +29,8 @@ global-route-engine: $(ENGINE)/8_global_route.odb
 route-engine: $(ENGINE)/final.odb
 gds-engine: $(ENGINE)/final.gds
 global-route-top: $(TOP)/8_global_route.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # INPUT STAMPS
 # A stamp holds a hash of its inputs' content and is rewritten only when that hash changes, so that a
@@ -90,6 +92,14 @@ $(eval $(call stage_rules,savu_tf,5_stitch,flow/stitch.tcl,$(TOP)/4_global_place
 $(eval $(call stage_rules,savu_tf,6_place,flow/place.tcl,$(TOP)/5_stitch.odb,placement power_grid clocked timed))
 $(eval $(call stage_rules,savu_tf,7_clock,flow/savu_tf/clock.tcl,$(TOP)/6_place.odb,placement power_grid clocked timed))
 $(eval $(call stage_rules,savu_tf,8_global_route,flow/global_route.tcl,$(TOP)/7_clock.odb,placement power_grid clocked timed))
+$(eval $(call stage_rules,savu_tf,9_antennas,flow/antennas.tcl,$(TOP)/8_global_route.odb,placement power_grid clocked timed))
+# The top's first detailed route leaves antenna faults on its long wires, which the ECO stage repairs,
+# so rules and antennas are judged after that stage.
+$(eval $(call stage_rules,savu_tf,10_route,flow/detail_route.tcl,$(TOP)/9_antennas.odb,placement power_grid routed clocked timed))
+# Two router markers stay at the rst_n pins of the mirrored engines, against the Metal4 obstruction of
+# the engine's abstract beside the pin. The sign-off routing check judges them.
+$(eval $(call stage_rules,savu_tf,11_eco,flow/savu_tf/eco.tcl,$(TOP)/10_route.odb,placement power_grid routed antennas clocked timed))
+$(eval $(call stage_rules,savu_tf,12_fill,flow/fill.tcl,$(TOP)/11_eco.odb,placement power_grid routed antennas))
 
 # FINAL DATABASE
 # The last stage that changed the routed engine gives the database that sign-off and the views read.
@@ -98,6 +108,12 @@ ENGINE_LAST := $(ENGINE)/12_fill
 $(ENGINE)/final.odb $(ENGINE)/final.def &: $(ENGINE_LAST).odb
 	cp $(ENGINE_LAST).odb $(ENGINE)/final.odb
 	cp $(ENGINE_LAST).def $(ENGINE)/final.def
+
+TOP_LAST := $(TOP)/12_fill
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP_LAST).odb
+	cp $(TOP_LAST).odb $(TOP)/final.odb
+	cp $(TOP_LAST).def $(TOP)/final.def
 
 # GDS
 # The kit's cell and SRAM layouts fill the cells of the routed DEF.
@@ -112,6 +128,16 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$< -rd top=savu_engine -rd lefs="$(ENGINE_LEFS)" \
 	  -rd cells="$(ENGINE_CELL_GDS)" -rd tech=$(KIT)/sg13g2.lyt -rd out=$@ > $(ENGINE)/gds.log 2>&1 \
 	  || { tail -20 $(ENGINE)/gds.log; exit 1; }
+
+# The engine's own GDS fills the engine cells of the top, after the kit's layouts.
+TOP_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
+  $(KIT_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(ENGINE)/savu_engine.lef
+TOP_CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$< -rd top=savu_tf -rd lefs="$(TOP_LEFS)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks=$(ENGINE)/final.gds -rd tech=$(KIT)/sg13g2.lyt -rd out=$@ > $(TOP)/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/gds.log; exit 1; }
 
 # ENGINE VIEWS
 # The top places against the routed engine's abstract and timing model.

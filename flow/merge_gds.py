@@ -2,7 +2,7 @@ import os
 
 import pya
 
-# Run as: klayout -zz -r flow/merge_gds.py -rd design=... -rd top=... -rd lefs="..." -rd cells="..." -rd tech=... -rd out=...
+# Run as: klayout -zz -r flow/merge_gds.py -rd design=... -rd top=... -rd lefs="..." -rd cells="..." [-rd blocks="..."] -rd tech=... -rd out=...
 
 technology = pya.Technology()
 technology.load(tech)
@@ -24,6 +24,15 @@ if top_cell is None:
 # CELL LAYOUTS
 for path in cells.split():
     layout.read(path)
+
+# BLOCK LAYOUTS
+# A hardened block's GDS holds its own copies of the kit's cells and of the vias, whose names give their
+# sizes. Where such a name is taken already the block's copy is skipped, so that only the block's empty
+# cell is filled and the memories keep their kit names for LVS.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in globals().get("blocks", "").split():
+    layout.read(path, block_options)
 
 missing = sorted(layout.cell(index).name for index in top_cell.called_cells() if layout.cell(index).is_ghost_cell())
 if missing:

@@ -6,9 +6,11 @@ read_db $build/6_place.odb
 read_constraints func
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too, so a cluster holds at most 8 sinks.
+# The kit's fanout limit of 8 binds the tree too, so a cluster holds at most 8 sinks. The engines would
+# bring the non-default rule onto the nets into their clk pins, whose neighbour rst_n stands too close
+# for its spacing, so the rule stays on the upper half of the tree.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size 8 -max_skew $clock_max_skew
+  -sink_clustering_size 8 -max_skew $clock_max_skew -apply_ndr half
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS

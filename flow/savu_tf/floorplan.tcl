@@ -64,8 +64,10 @@ set_routing_layers -signal $signal_layers
 
 # KEEP-OUT
 # The northeast corner is left to the chip's process and temperature monitor on every layer.
-set keep_out_left [expr {$die_right - $die_width * $keep_out_width_share}]
-set keep_out_bottom [expr {$die_top - $die_height * $keep_out_height_share}]
+# Its edges are rounded outward, the west one to the site grid, since straps cut at an edge off the
+# manufacturing grid end off it too. The south edge stays clear of the rail on the top row below.
+set keep_out_left [snap_down [expr {$die_right - $die_width * $keep_out_width_share}] 0.48 $core_left]
+set keep_out_bottom [snap_down [expr {$die_top - $die_height * $keep_out_height_share}] 0.01]
 set keep_out [list $keep_out_left $keep_out_bottom $die_right $die_top]
 block_area $keep_out
 foreach layer [routing_layers] {
@@ -87,6 +89,12 @@ foreach engine $engines x [list $left_x $right_x $left_x $right_x] y [list $uppe
   block_around $engine 0.0
 }
 
+# The channels between the engines stay plain. Legalization otherwise pushed cells from a full spine
+# up these channels, a millimetre from their nets.
+foreach y [list $upper_y $lower_y] {
+  block_area [list [expr {$left_x + $engine_width}] $y $right_x [expr {$y + $engine_height}]]
+}
+
 # SPINE
 # Two rows of memories back to back in the middle: the north row flipped with its pins up, the south
 # row with its pins down, each facing a logic channel along the engines' pin edges.
@@ -95,11 +103,13 @@ set spine_top $upper_y
 set middle_y [snap [expr {($spine_bottom + $spine_top) / 2}] 3.78 $core_bottom]
 set north_row [spine_row north]
 set south_row [spine_row south]
-set gap [expr {($core_right - $core_left - 4 * $memory_width) / 5}]
-foreach north $north_row south $south_row k {0 1 2 3} {
-  set x [snap [expr {$core_left + $gap + $k * ($memory_width + $gap)}] 0.48 $core_left]
+set spare [expr {$core_right - $core_left - 4 * $memory_width}]
+set x $core_left
+foreach north $north_row south $south_row share [lrange $spine_gap_shares 0 3] {
+  set x [snap [expr {$x + $share * $spare}] 0.48 $core_left]
   place_fixed_macro $north $x $middle_y MX
   place_fixed_macro $south $x [expr {$middle_y - $memory_height}] R0
+  set x [expr {$x + $memory_width}]
 }
 foreach memory $memories {
   block_around $memory $macro_halo
@@ -109,17 +119,16 @@ check_macros
 puts "floorplan: [keep_read_registers $memories $macro_halo $read_strip] read registers kept at the SRAM pins"
 
 # ENGINE REGIONS
-# Dispatcher lanes and repeater registers stay in the channel at their engine's pins, clear of the
-# memories' read registers.
+# Repeater registers stay in a strip along their engine's pin edge.
 foreach engine $engines k {0 1 2 3} {
   set box [$engine getBBox]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set left [expr {double([$box xMin]) / $dbu}]
   set right [expr {double([$box xMax]) / $dbu}]
   if {$k < 2} {
-    set strip [list $left [expr {$middle_y + $memory_height + $macro_halo + $read_strip}] $right $spine_top]
+    set strip [list $left [expr {$spine_top - $repeater_strip}] $right $spine_top]
   } else {
-    set strip [list $left $spine_bottom $right [expr {$middle_y - $memory_height - $macro_halo - $read_strip}]]
+    set strip [list $left $spine_bottom $right [expr {$spine_bottom + $repeater_strip}]]
   }
   set patterns [lmap pattern $engine_region_cells { format $pattern $k }]
   set count [keep_in_region engine_$k $strip $patterns]

@@ -7,16 +7,22 @@ set_thread_count 4
 
 # FLOORPLAN
 set utilization 0.52
-# Scan, repair and the clock tree grow the synthesized cells by about this share. Placement alone
-# added 32 to 42% in three runs, mostly buffers and sizes on the long buses and ties at the memories.
-set growth 0.38
+# Scan, repair and the clock tree grow the synthesized cells by about this share. The last runs grew
+# the cells with scan by 16% at placement and 21% at global route, diodes included.
+set growth 0.20
 set die_aspect 1.5
 set core_margin 10.0
 set engine_channel 40.0
 set macro_halo 6.0
 set read_strip 15.0
+# The legalizer keeps every other cell out of a region, so the repeater strips are only as deep as their
+# registers need, and the channels stay free for the logic.
+set repeater_strip 30.0
 set keep_out_width_share 0.2
 set keep_out_height_share [expr {1.0 / 3}]
+# Spare width of the spine shared out between its gaps from west to east. The middle gap is the widest,
+# for the logic that serves both rows, and the last gap and the east end carry the track FIFO to its port.
+set spine_gap_shares {0.02 0.03 0.55 0.20 0.20}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set signal_layers Metal2-TopMetal1
@@ -24,9 +30,9 @@ set row_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set site_width 0.48
 set track_step_y 0.42
 
-# Cells kept at each engine's pin edge (%d is the engine): the output registers of its dispatcher lane
-# and its repeater registers. The lanes' read control shares the bins' arbiter, so it stays central.
-set engine_region_cells {u_dispatcher.lane?%d?.out_* u_repeat_eng%d.* u_repeat_eng%d_bist.*}
+# Cells kept at each engine's pin edge (%d is the engine): its repeater registers, which carry the
+# lane and track buses across the channel, and their reset pipeline.
+set engine_region_cells {u_repeat_eng%d.* u_repeat_eng%d_bist.* u_reset_repeat_eng%d.*}
 
 # POWER GRID
 set metal4_pitch 60.0
@@ -63,7 +69,19 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 # Share of each layer's tracks held back from the global router, most on the crowded Metal2.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 and Metal5 carry every east-west wire of the spine, which only its channels and the Metal5 over
+# the memories can take, so these keep less in reserve than in the engine.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
 set route_corners {slow_1p08V_125C fast_1p32V_m40C}
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10
+# The top's long wires came out of detailed routing with 336 antenna faults at a margin of 10.
+set antenna_margin 30
+
+# ECO
+# Setup margin on extracted wires at the slow corner, so that sign-off's own extraction keeps slack.
+set eco_setup_margin 0.1
+
+# FILL
+set fill_input 11_eco
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
