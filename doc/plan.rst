@@ -546,3 +546,25 @@ At `SLOTS` = 6 a full bucket is six hits a plane. An engine clears it alone
 in 1 + 36 reads plus 35 more seeds and 6 stages, 78 cycles, and the bench
 measures 81 because the bus brings the first hit three cycles after the
 header. Four engines retire a full bucket every 73 / 4 = 18.3 cycles.
+
+Derived outline
+---------------
+
+The outline below is derived from the frozen design, and the die area is the
+figure that a goal can hold.
+
+- Engine: 421,000 um2 of cells after scan, tree and repair (synthesis 21,054
+  cells plus 12% growth) and 189,447 um2 of macros, over 52% of the core,
+  give a core of about 1,230,000 um2. With the core at 0.696 of its width in
+  height and 8 um margins the engine is 1,344.64 x 942.09 um, 1,266,785 um2.
+  Routed, it is at 51.7%.
+- Top: the die is 3,646.88 x 2,431.64 um, 8,867,899 um2 (3:2 within 0.01%).
+  The keep-out is one fifth of the width by one third of the height,
+  729.4 x 810.5 um. The placeable area is the core less the four engines and
+  the keep-out, 3,085,124 um2, and holds 672,848 um2 of cells and
+  770,133 um2 of macros, 46.8% at placement.
+- The top cannot shrink to 52% as its floorplan stands. A die sized for 52%
+  (3,596 x 2,398 um) lost 10 ns at global route, because the spine's
+  east-west routing capacity, not the cells' area, sets the die. Reaching
+  52% needs more crossing capacity in the spine, and the utilization stays
+  pending until then.

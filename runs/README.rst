@@ -108,3 +108,31 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none
      - 0
      - 636,339
+   * - 11_flat_timing_trial
+     - both
+     - flat timing on the engine and a routed top trial
+     - -0.802 top trial
+     - -28.07
+     - -3.885 shift
+     - 
+     - 56 (trial database)
+     - 
+   * - 12_top_route
+     - top
+     - fill and GDS
+     - +0.256
+     - 0
+     - +0.137
+     - none over the real tracks
+     - 2
+     - 729,710 cells, 770,133 macros
+   * - 13_top_signoff
+     - top
+     - sign-off, FAIL (shift mode, GDS merge)
+     - +0.232 func, -2.281 shift recovery
+     - 0 func
+     - +0.118 func, -3.000 shift
+     - none
+     - 10 markers
+     - 729,683 cells
+
