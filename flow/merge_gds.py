@@ -8,7 +8,8 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder, so they are made absolute here.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 # The layer map is named relative to the technology file, which the reader would look for beside the DEF.
 config.map_file = os.path.join(os.path.dirname(os.path.abspath(tech)), config.map_file)
 config.read_lef_with_def = False
