@@ -39,10 +39,22 @@ module savu_tf_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // reg_clk starts at an odd offset so that the two clocks drift through every phase
+  // reg_clk starts at an odd offset so that the two clocks drift through every
+  // phase. With reg_locked set it is derived from clk instead, at
+  // REG_LOCK_RATIO clk periods (59.3 ns, slower than its 50 ns limit), with
+  // its edges on clk's falling edges: clocks from one reference keep one phase.
+  localparam int REG_LOCK_RATIO = 8;
+  bit reg_locked = 0;
   initial begin
     #(13.3);
-    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      if (reg_locked)
+        repeat (REG_LOCK_RATIO / 2)
+          @(negedge clk);
+      else
+        #(REG_PERIOD / 2.0);
+      reg_clk = ~reg_clk;
+    end
   end
 
   always @(posedge clk)
@@ -1657,6 +1669,23 @@ module savu_tf_tb;
       if (board.buckets_with_choice == 0)
         fail("no bucket met a configuration change");
       check_counters("configuration");
+
+      // LOCKED CLOCKS
+      // With reg_clk at an even multiple of clk and one phase, the register
+      // side samples the main side's handshake at the same point of every
+      // cycle. The snapshot must still be renewed within 16 reg_clk cycles, so
+      // the counters follow the traffic sent after the lock.
+      reg_locked = 1;
+      repeat (4)
+        @(posedge reg_clk);
+      for (int i = 0; i < 60; i++)
+        emit(i % 4 == 0 ? overflow_bucket() : random_bucket());
+      drain("locked clocks");
+      check_counters("locked clocks");
+      reg_expect(ADDR_STATUS, 32'h1, "STATUS with locked clocks");
+      reg_locked = 0;
+      repeat (4)
+        @(posedge reg_clk);
     endtask
 
     task automatic test_resets();
