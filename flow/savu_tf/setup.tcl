@@ -7,9 +7,11 @@ set_thread_count 4
 
 # FLOORPLAN
 set utilization 0.52
-# Scan, repair and the clock tree grow the synthesized cells by about this share. The last runs grew
-# the cells with scan by 16% at placement and 21% at global route, diodes included.
-set growth 0.20
+# Placement's repair grows the synthesized cells, counted with their scan twins, by about this share:
+# 676,439 um2 placed against 611,213 um2 planned (10.7%) in the first run on the outline sized for 52%.
+# The tree, hold buffers and diodes add about 4% more by the routed design, which the check's band
+# above the target holds.
+set growth 0.112
 set die_aspect 1.5
 set core_margin 10.0
 set engine_channel 40.0
@@ -82,6 +84,8 @@ set antenna_margin 30
 set eco_setup_margin 0.1
 # Buffer that drives a macro input which the repair left over its slew limit.
 set eco_macro_buffer sg13g2_buf_4
+# Repair rounds on fresh extraction, while either routed corner still misses setup or hold.
+set eco_rounds 3
 
 # FILL
 set fill_input 11_eco
