@@ -67,31 +67,6 @@ proc buffer_macro_inputs {pins cell} {
   return $count
 }
 
-# REPAIR
-route_layers
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-puts "eco: [buffer_macro_inputs [slew_violators] $eco_macro_buffer] buffers put before macro inputs over their slew limit"
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/11_eco_congestion.rpt
-check_placement -verbose
-
-# ROUTE AGAIN
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/reports/11_eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-
-# ANTENNAS
-# The top's long wires break antenna rules again once they are routed in detail, so diodes go in on the
-# detailed routes and the router runs once more to join them.
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
-global_connect
-detailed_route -output_drc $build/reports/11_eco_antenna_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set antenna_faults [check_antennas -report_file $build/reports/11_eco_antenna_check.rpt]
-
 # The repair can give up on a net, as it did on a long net into two repeater registers and on an
 # SRAM's address in a run whose abstract had its keep-outs misplaced. A diode then goes beside each
 # gate that the check still reports, the placer legalizes it nearby, and the router joins it.
@@ -126,38 +101,82 @@ proc failing_antenna_pins {report} {
   return $iterms
 }
 
-if {$antenna_faults > 0} {
-  set pins [failing_antenna_pins $build/reports/11_eco_antenna_check.rpt]
-  if {[llength $pins] == 0} {
-    error "eco: $antenna_faults nets fail the antenna check, but no failing pin was read from its report"
-  }
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $antenna_diode]
-  # Timing follows placement estimates from here until the final extraction, since the extracted
-  # parasitics hold none of the new diodes' wires.
+
+# ROUNDS
+# A round repairs on the extracted wires, routes the changes and repairs antennas. The router can
+# lengthen a repaired net again, so rounds repeat on fresh extraction while either corner misses
+# setup or hold, at most eco_rounds times.
+proc eco_round {round} {
+  global build slew_margin cap_margin eco_macro_buffer eco_setup_margin hold_margin signal_layers
+  global antenna_diode antenna_margin route_corners
+  # REPAIR
+  route_layers
   global_route -start_incremental
-  estimate_parasitics -placement
-  foreach iterm $pins {
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $master "eco_antenna_[$net getId]_[$iterm getId]"]
-    [$diode findITerm A] connect $net
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  puts "eco: [buffer_macro_inputs [slew_violators] $eco_macro_buffer] buffers put before macro inputs over their slew limit"
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/11_eco_congestion.rpt
+  check_placement -verbose
+
+  # ROUTE AGAIN
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $build/reports/11_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+  # ANTENNAS
+  # The top's long wires break antenna rules again once they are routed in detail, so diodes go in on the
+  # detailed routes and the router runs once more to join them.
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
   global_connect
-  global_route -end_incremental
   detailed_route -output_drc $build/reports/11_eco_antenna_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   set antenna_faults [check_antennas -report_file $build/reports/11_eco_antenna_check.rpt]
-  puts "eco: [llength $pins] diodes put beside failing gates; $antenna_faults nets still fail"
+
+  if {$antenna_faults > 0} {
+    set pins [failing_antenna_pins $build/reports/11_eco_antenna_check.rpt]
+    if {[llength $pins] == 0} {
+      error "eco: $antenna_faults nets fail the antenna check, but no failing pin was read from its report"
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    # Timing follows placement estimates from here until the final extraction, since the extracted
+    # parasitics hold none of the new diodes' wires.
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach iterm $pins {
+      set net [$iterm getNet]
+      set diode [odb::dbInst_create $block $master "eco_antenna_[$net getId]_[$iterm getId]"]
+      [$diode findITerm A] connect $net
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/11_eco_antenna_drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set antenna_faults [check_antennas -report_file $build/reports/11_eco_antenna_check.rpt]
+    puts "eco: [llength $pins] diodes put beside failing gates; $antenna_faults nets still fail"
+  }
+  global_connect
+  check_placement -verbose
+  extract_routed $build/parasitics/11_eco_round$round $route_corners
+  report_corners "11_eco round $round" $route_corners
 }
-global_connect
-check_placement -verbose
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_round $round
+  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+    break
+  }
+}
+
 
 save_stage 11_eco
 extract_routed $build/parasitics/11_eco $route_corners
