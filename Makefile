@@ -199,6 +199,14 @@ endef
 $(eval $(call handoff_rules,savu_engine,handoff-engine,$(ENGINE_ALL_VIEWS)))
 $(eval $(call handoff_rules,savu_tf,handoff-top,$(TOP_VIEWS)))
 
+# SUPPLY FEED POINTS
+# Sign-off feeds the top at its TopMetal2 strap ends on the west and east die edges. The points follow
+# the routed layout, so this rewrites the committed, generated file that the top's configuration
+# includes; commit it with the layout change that moved them.
+.PHONY: sources-top
+sources-top: $(TOP)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP)/final.def signoff/savu_tf.sources.toml
+
 # CHECKS
 # The floorplan check reads the placed DEF in OpenROAD itself.
 check-engine: $(ENGINE)/6_place.odb
