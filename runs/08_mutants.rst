@@ -28,6 +28,11 @@ of lines and branches on both levels in every round.
      - pass
      - pass
      - pass
+   * - `reg_clk` locked to `clk` in the configuration test
+     - 26 of 30, pass
+     - pass
+     - 
+     - 
 
 Each survivor of the first round was read, and the bench got a case for
 every one that the ports can show. The dense duplicate buckets catch stuck
@@ -65,3 +70,28 @@ them within the specification's rules:
 
 The top stays at 24 of 30 and is listed as pending. The design was not
 changed to remove a mutant.
+
+Locked clocks
+-------------
+
+The top's sign-off runs of the previous rounds left `u_cfg_sync.status_idle`
+stuck at 1 alive: the status handshake then reloads the snapshot and toggles
+its request every `clk` cycle. With the two clocks drifting through every
+phase, the register side still saw each request and the counters stayed
+fresh. The interface makes `clk` and `reg_clk` asynchronous, which includes
+two clocks taken from one reference. The configuration test now ends with
+`reg_clk` derived from `clk` at eight periods (59.3 ns, slower than its
+50 ns limit), its edges on `clk`'s falling edges, sends 60 buckets (every
+fourth one overflowing) and reads every counter. With the mutant the
+register side samples the toggling request at one phase, sees no change,
+and keeps the first snapshot: all six `OVERFLOW` counters read 64 to 82
+short of the model, in the configuration test run on the mutant build that
+the earlier sign-off run left. Without the mutant that run passes in 1.6 s. The top's whole sign-off run of
+``runs/17_top_52.rst`` catches 26 of 30 (at least 26) and 19 of 20.
+
+Four survivors of the draw remain, and the reasons above still hold for
+them: `select_seed` and `bkt_credit_out` without reset, the candidate
+store's read during a write, and the BIST data polarity of one engine. One
+more, `u_bist_repeat_spine.addr_out` without reset, was set aside by the
+sign-off command's rule for a RAM's idle pins.
+
