@@ -163,3 +163,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none over the real tracks
      - 2 router, 0 DRC
      - 729,641 cells, 770,133 macros
+   * - 17_top_52
+     - top
+     - sign-off, top SIGNOFF PASS on the die sized for 52%
+     - +0.292 (ECO), +0.334 sign-off
+     - 0
+     - +0.137 (ECO), +0.088 sign-off shift
+     - 4 gcell edges short of tracks
+     - 1 router, 0 DRC
+     - 730,889 cells, 770,133 macros
