@@ -141,7 +141,41 @@ Own checks on this layout
   pattern, the top's nine and the engines' 32.
 - Stricter antenna deck (``scripts/strict_antenna.sh savu_tf``): 0 markers
   in 1,261 s.
-- Flat timing: see below.
+- Flat timing across the hierarchy (``scripts/flat_timing.sh savu_tf
+  savu_engine``, after the engine's whole run had rewritten its
+  parasitics; an earlier call during that run stopped on the missing engine
+  SPEF files, as it should):
+
+.. code-block:: text
+
+   level    mode   corner           setup_wns  setup_tns  hold_wns  hold_tns  unannotated  partial  signoff_setup  signoff_hold  session
+   savu_tf  func   slow_1p08V_125C  0.283      0.000      0.258     0.000     0            0        0.334          0.330         pass
+   savu_tf  func   fast_1p32V_m40C  2.535      0.000      0.091     0.000     0            0        2.639          0.094         pass
+   savu_tf  bist   slow_1p08V_125C  0.283      0.000      0.258     0.000     0            0        0.334          0.330         pass
+   savu_tf  bist   fast_1p32V_m40C  2.535      0.000      0.091     0.000     0            0        2.639          0.094         pass
+   savu_tf  shift  slow_1p08V_125C  1.002      0.000      0.249     0.000     0            0        1.002          0.285         pass
+   savu_tf  shift  fast_1p32V_m40C  4.746      0.000      0.062     0.000     0            0        4.755          0.088         pass
+
+The same session's clock report (slow corner) gives these insertion
+delays from the clock pins:
+
+.. code-block:: text
+
+   clock      part                     kind       count      min      max     mean   spread
+   clk        flat                     registers  20443    2.628    3.165    2.804    0.537
+   clk        savu_tf                  registers   6311    2.813    3.165    2.952    0.352
+   clk        savu_tf                  SRAMs         16    2.862    3.148    2.989    0.286
+   clk        u_engine0                registers   3533    2.713    2.862    2.777    0.149
+   clk        u_engine3                registers   3533    2.628    2.776    2.692    0.149
+   reg_clk    flat                     registers    469    1.111    1.158    1.141    0.046
+
+Flat timing reads setup 51 ps and hold 26 ps under the top's own sign-off
+run, where the engines are their timing views; both stay positive.
+
+The engine's whole run, repeated at this commit because its bench is the
+block's bench, gives SIGNOFF PASS with 28 checks and the same figures in
+``runs/signoff.csv`` as before (setup +0.389, hold +0.070 ns, 27 of 30 and
+20 of 20 mutants); its BIST variant reads 0.061% on VDD and 0.066% on VSS.
 
 .. image:: images/savu_tf_route_52.png
    :width: 700
