@@ -86,9 +86,10 @@ netlists and layouts are planned where the row says so.
        channels with pin-side logic only, the rest in the southeast bay.
      - utilization script at both levels, global route without overflow in
        the spine channels
-     - engine 51.5% in its sign-off run; top 47.0% at placement, under the
-       check's band by 0.002 points and pending; global route has no
-       overflow over the real tracks
+     - engine 51.5% in its sign-off run; top 51.9% at placement and 53.9%
+       routed on a die sized by bisection (``runs/17_top_52.rst``); the
+       top's global route ends with 4 gcell edges short of tracks at the
+       west end of the north channel, and detailed routing converges
    * - R7
      - The 120-cycle budget left out the queue's read latency. Loading and
        then seeding took 49 + 2 + 64 + 6 = 121 cycles.

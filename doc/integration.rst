@@ -3,13 +3,14 @@ Savu-TF integration notes
 
 Savu-TF is placed in the chip as one hard block, the top `savu_tf`, with its
 four engine partitions `savu_engine` already inside. The outline is a 3:2
-rectangle of 3,646.88 x 2,431.64 µm (die area 3,646.96 x 2,432.98 µm from
-the origin) with a keep-out of 729.52 x 810.55 µm at the northeast corner
+rectangle of 3,580.64 x 2,386.28 µm (die area 3,580.72 x 2,387.62 µm from
+the origin) with a keep-out of 716.56 x 795.43 µm at the northeast corner
 for the chip's process and temperature monitor. The ports and registers are
 specified in the Savu-TF interface, and the floorplan and budgets are
 derived in the Savu-TF plan.
 
-Figures below come from the run described in ``runs/16_top_signoff.rst``.
+Figures below come from the runs described in ``runs/16_top_signoff.rst``
+(engine) and ``runs/17_top_52.rst`` (top).
 
 Views
 -----
@@ -58,8 +59,9 @@ with a SHA-256 manifest.
      - both written
 
 Flat timing across both levels with extracted parasitics passes in every
-mode at the slow and fast corners: setup +0.159 ns, hold +0.093 ns at worst
-(``scripts/flat_timing.sh savu_tf savu_engine``).
+mode at the slow and fast corners: setup +0.283 ns, hold +0.062 ns at worst
+(``scripts/flat_timing.sh savu_tf savu_engine``), 51 ps and 26 ps under the
+top's own sign-off figures.
 
 Budgets
 -------
@@ -90,7 +92,11 @@ The top's clock tree drives the engines' `clk` pins. The engine's timing
 view gives the insertion delay inside the engine, and the top's tree gives
 each engine clock pin the correspondingly earlier arrival, so that the
 registers of both levels see one clock. The chip sees only the top's clock
-pins. Insertion delay and skew at those pins are not yet available.
+pins. In the flat timing run of ``runs/17_top_52.rst`` (slow corner,
+extracted wires), `clk` reaches the top's registers 2.813 to 3.165 ns after
+its pin and the engines' registers 2.628 to 2.873 ns after it, a spread of
+0.537 ns over all 20,443 registers; `reg_clk` reaches its 469 registers
+1.111 to 1.158 ns after its pin.
 
 Test access
 -----------
@@ -182,14 +188,15 @@ into at most 2.0% in the top and at most 1.0% inside each engine. Both are
 checked in functional mode and in BIST mode, where all 16 macros run at once
 and draw more current than in functional use. The chip's feed should be sized
 for BIST mode. Inside an engine the sign-off run measured 0.064% on VDD and
-0.070% on VSS in functional mode, and 0.070% in BIST mode. The top's drop is
-not yet measured.
+0.070% on VSS in functional mode, and 0.061% and 0.066% in BIST mode. In the top the
+sign-off run measured 0.319% on VDD and 0.350% on VSS in functional mode,
+and its BIST variant 0.331% on both.
 
 Keep-out
 --------
 
 The keep-out takes one fifth of the width and one third of the height at the
-northeast corner, about 649 x 721 µm at the estimated outline. It is empty on
+northeast corner, 716.56 x 795.43 µm. It is empty on
 every layer, for the chip's process and temperature monitor. The monitor's
 wiring reaches it from the north and east edges, because the block's own
 wiring and supply straps stop at the keep-out. The track link pins lie on the

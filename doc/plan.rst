@@ -558,14 +558,23 @@ figure that a goal can hold.
   give a core of about 1,230,000 um2. With the core at 0.696 of its width in
   height and 8 um margins the engine is 1,344.64 x 942.09 um, 1,266,785 um2.
   Routed, it is at 51.7%.
-- Top: the die is 3,646.88 x 2,431.64 um, 8,867,899 um2 (3:2 within 0.01%).
-  The keep-out is one fifth of the width by one third of the height,
-  729.4 x 810.5 um. The placeable area is the core less the four engines and
-  the keep-out, 3,085,124 um2, and holds 679,821 um2 of cells and
-  770,133 um2 of macros, 47.0% (46.998%) at placement in the run of
-  ``runs/16_top_signoff.rst``.
-- The top cannot shrink to 52% as its floorplan stands. A die sized for 52%
-  (3,596 x 2,398 um) lost 10 ns at global route, because the spine's
-  east-west routing capacity, not the cells' area, sets the die. Reaching
-  52% needs more crossing capacity in the spine, and the utilization stays
-  pending until then.
+- Top: 679,669 um2 of planned cells (the synthesized cells with their scan
+  twins, 611,213 um2, plus 11.2% for placement's repair, which added 10.7%
+  in the run below) and 770,133 um2 of macros, over 52%, need a placeable
+  area of 2,788,081 um2. The placeable
+  area is the core (10 um margins) less the four engines of
+  1,344.8 x 945.44 um and the keep-out, which is one fifth of the width by
+  one third of the height. With the die at 3:2 and its width W, that is
+  (W - 20)(W / 1.5 - 20) - 5,085,711 - (W / 5 - 10)(W / 4.5 - 10) um2, and
+  the floorplan solves it for W by bisection: the die is
+  3,580.64 x 2,386.28 um, 8,544,410 um2 (3:2 within 0.01%), with a keep-out
+  of 716.56 x 795.43 um, engine E1 flush with it, a west margin of 124 um
+  beside E0 and E2, and a spine of 472 um between the engine rows. With
+  rows and sites rounded, the placeable area is 2,785,149 um2, and the top,
+  with 676,439 um2 of placed cells, is at 51.9% at placement and
+  53.9% routed, in the run of ``runs/17_top_52.rst``.
+- The earlier outline, 3,646.88 x 2,431.64 um at 47.0%, came from growth
+  steps that overshot the needed area by 7%. A die sized for 52% in an
+  earlier flow lost 10 ns at global route; with the present flow (repeater
+  strips, the widened middle gap and ECO rounds on fresh extraction) the
+  52% die meets timing at global route and after routing.
