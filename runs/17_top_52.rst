@@ -76,14 +76,18 @@ Global route ends with 5,038 tracks over the reserved capacity on 3,798
 gcell edges and 4 edges short of the real tracks (the earlier outline: 3,279
 on 2,243 and none short). The tightest area, (187, 1297) to (216, 1326) um at
 the west end of the north channel where hit links 0 to 2 enter, is at 137% of
-what detailed routing can fill. Two ways of sharing the spine's spare width
-were judged at global route and dropped: a wider gap before the track FIFO
-(0.50, 0.30 and 0.15 for the last three gaps) left 20 edges short and
--5.928 ns, and a wider first gap (0.08, 0.03, 0.49, 0.20, 0.20) left 704
-edges short. Detailed routing of the chosen spine converges to one router
-marker, Metal4 spacing at the mirrored engine `u_engine2`'s `rst_n` pin, the
-same kind as in the earlier runs. The sign-off deck and its routing check
-find nothing there.
+what detailed routing can fill. Three other ways of sharing the spine's
+spare width were judged at global route and dropped: a wider gap before the
+track FIFO (0.50, 0.30 and 0.15 for the last three gaps) left 20 edges short
+and -5.928 ns, and a wider first gap (0.08, 0.03, 0.49, 0.20, 0.20) left 704
+edges short. A wider first gap taken from the east end alone (0.06, 0.03,
+0.55, 0.20, 0.16), aimed at the tightest area, left 5 edges short with the
+tightest area at 152% in the middle gap and +0.072 ns.
+
+Detailed routing of the chosen spine converges to one router marker, Metal4
+spacing at the mirrored engine `u_engine2`'s `rst_n` pin, the same kind as
+in the earlier runs. The sign-off deck and its routing check find nothing
+there.
 
 Utilization
 -----------
