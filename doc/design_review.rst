@@ -88,8 +88,8 @@ netlists and layouts are planned where the row says so.
        the spine channels
      - engine 51.5% in its sign-off run; top 51.9% at placement and 53.9%
        routed on a die sized by bisection (``runs/17_top_52.rst``); the
-       top's global route ends with 4 gcell edges short of tracks at the
-       west end of the north channel, and detailed routing converges
+       top's global route ends with 4 gcell edges short of tracks over
+       the first bin memory's pins, and detailed routing converges
    * - R7
      - The 120-cycle budget left out the queue's read latency. Loading and
        then seeding took 49 + 2 + 64 + 6 = 121 cycles.

@@ -74,9 +74,11 @@ mended that.
 
 Global route ends with 5,038 tracks over the reserved capacity on 3,798
 gcell edges and 4 edges short of the real tracks (the earlier outline: 3,279
-on 2,243 and none short). The tightest area, (187, 1297) to (216, 1326) um at
-the west end of the north channel where hit links 0 to 2 enter, is at 137% of
-what detailed routing can fill. Three other ways of sharing the spine's
+on 2,243 and none short). The tightest area, (187, 1297) to (216, 1326) um, lies
+over the pin edge of `u_bin0`'s SRAM (placed at 24.96, 1194.48 and flipped,
+pins up at 1331.45) at the west end of the north channel, where hit links 0
+to 2 enter; it is at 137% of what detailed routing can fill. The earlier
+outline had its tightest area over the same pins, at 133%. Three other ways of sharing the spine's
 spare width were judged at global route and dropped: a wider gap before the
 track FIFO (0.50, 0.30 and 0.15 for the last three gaps) left 20 edges short
 and -5.928 ns, and a wider first gap (0.08, 0.03, 0.49, 0.20, 0.20) left 704
