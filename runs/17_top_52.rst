@@ -185,3 +185,20 @@ block's bench, gives SIGNOFF PASS with 28 checks and the same figures in
 
 .. image:: images/savu_tf_route_52.png
    :width: 700
+
+Release runs
+------------
+
+Both levels were then run with the release bars, each into a folder of its
+own (``signoff run signoff/LEVEL.toml -j 8 --release --out
+build/signoff/LEVEL.release``), on the same commit's build:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS savu_tf: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS savu_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+A clean clone of ``490f041`` passed CI (``.ci/run``, which calls
+``make ci``) in 960 s.
