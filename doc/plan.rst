@@ -542,6 +542,13 @@ growth (15 to 20% on this kit) come on top. The outline is derived again
 from these figures. No function was cut or padded to meet the planned
 size.
 
+The sign-off limits carry a `cells` figure for each level, 36,000 for the
+engine and 26,000 for the top. These are the specification's allowance on
+synthesized size, twice each level's estimate, because synthesis settings
+alone move the count by about half. The size check then allows 1.5 times
+the figure. They are not the planned size, which the corrected estimates
+above give.
+
 At `SLOTS` = 6 a full bucket is six hits a plane. An engine clears it alone
 in 1 + 36 reads plus 35 more seeds and 6 stages, 78 cycles, and the bench
 measures 81 because the bus brings the first hit three cycles after the
