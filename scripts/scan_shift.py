@@ -16,10 +16,10 @@ STDCELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C
 
 # Port that carries the scan clock, and hardened blocks whose chains run through their own netlist
 LEVELS = {
-    "savu_engine": {"clock": "clk", "blocks": {}},
-    "savu_tf": {"clock": "scan_clk", "blocks": {"savu_engine": ("scan_in_eng", "scan_out_eng")}},
+    "savu_engine": {"clock": "clk", "blocks": []},
+    "savu_tf": {"clock": "scan_clk", "blocks": ["savu_engine"]},
 }
-CHAIN_HEADER = ["chain", "clock", "scan_in", "scan_out", "flops"]
+CHAIN_HEADER = re.compile(r"^chain (\d+) scan_in (\S+) scan_out (\S+) clock (\S+) length (\d+)$")
 PORT_BIT = re.compile(r"^([A-Za-z_]\w*)(?:\[(\d+)\])?$")
 STAGE_DEF = re.compile(r"^(\d+)_\w+\.def$")
 THREADS = "4"
@@ -57,23 +57,30 @@ def stitched_def(level, stage):
     return max(stages)[1]
 
 
+# The level's scan chain description: a header line per chain, then its flops in shift order.
 def read_chains(path):
     if not path.is_file():
-        raise ScanError(f"no chain list {path}")
-    lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != CHAIN_HEADER:
-        raise ScanError(f"{path}:1: header is not {' '.join(CHAIN_HEADER)}")
+        raise ScanError(f"no chain description {path}")
     chains = []
-    for number, line in enumerate(lines[1:], start=2):
-        fields = line.split("\t")
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[4].isdigit():
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        header = CHAIN_HEADER.match(line)
+        if header:
+            index, scan_in, scan_out, clock, length = header.groups()
+            if int(index) != len(chains) or not PORT_BIT.match(scan_in) or not PORT_BIT.match(scan_out):
+                raise ScanError(f"{path}:{number}: cannot parse '{line}'")
+            chains.append({"name": f"{scan_in} to {scan_out}, {clock}", "clock": clock, "in": scan_in,
+                           "out": scan_out, "flops": int(length), "order": [], "line": number})
+        elif line.startswith("chain ") or not chains or len(line.split()) != 1:
             raise ScanError(f"{path}:{number}: cannot parse '{line}'")
-        if not PORT_BIT.match(fields[2]) or not PORT_BIT.match(fields[3]) or int(fields[4]) < 1:
-            raise ScanError(f"{path}:{number}: cannot parse '{line}'")
-        chains.append({"name": f"{fields[2]} to {fields[3]}, {fields[1]}", "clock": fields[1],
-                       "in": fields[2], "out": fields[3], "flops": int(fields[4])})
+        else:
+            chains[-1]["order"].append(line.strip())
     if not chains:
         raise ScanError(f"{path}: no chains")
+    for chain in chains:
+        if len(chain["order"]) != chain["flops"]:
+            raise ScanError(f"{path}:{chain['line']}: length {chain['flops']}, but {len(chain['order'])} flops follow")
     return chains
 
 
@@ -135,6 +142,153 @@ def module_ports(netlist, module):
 
 def block_instances(netlist, block):
     return re.findall(rf"^\s*{block}\s+(\\?\S+)\s*\(", netlist.read_text(), re.MULTILINE)
+
+
+# CHAINS IN THE NETLIST
+# Each chain of the description is followed through the simulated netlist: from its scan input through
+# buffers, inverters and delay cells to the scan data pin of each flop in turn, through the chains
+# of hardened blocks in their own netlists, to its scan output.
+PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate|dlyb)")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+
+
+def net_bits(expression, widths):
+    expression = expression.strip()
+    if not expression:
+        return []
+    if expression.startswith("{"):
+        items = re.findall(r"\\\S+\s|[^,\s{}]+", expression[1:-1] + " ")
+        return [bit for item in items for bit in net_bits(item, widths)]
+    if expression.startswith("\\"):
+        return [expression[1:].strip()]
+    part = re.match(r"^(\w+)\[(\d+):(\d+)\]$", expression)
+    if part:
+        name, high, low = part.group(1), int(part.group(2)), int(part.group(3))
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+    if widths.get(expression):
+        high, low = widths[expression]
+        step = -1 if high >= low else 1
+        return [f"{expression}[{bit}]" for bit in range(high, low + step, step)]
+    return [expression]
+
+
+def read_module(netlist, module):
+    text = netlist.read_text()
+    start = re.search(rf"^module\s+{module}\b", text, re.MULTILINE)
+    if not start:
+        raise ScanError(f"{netlist}: no module {module}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    widths = {}
+    outputs = set()
+    for kind, high, low, name in re.findall(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;",
+                                            body, re.MULTILINE):
+        name = name.lstrip("\\")
+        widths[name] = (int(high), int(low)) if high else None
+        if kind == "output":
+            outputs |= set(net_bits(name, widths))
+    instances = {}
+    aliases = []
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement or statement.startswith("(") or re.match(r"^(input|output|inout|wire|reg)\b", statement):
+            continue
+        if statement.startswith("assign "):
+            left, right = statement[len("assign "):].split("=", 1)
+            aliases += list(zip(net_bits(right, widths), net_bits(left, widths)))
+            continue
+        match = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.DOTALL)
+        if not match:
+            raise ScanError(f"{netlist}: cannot parse '{statement[:80]}'")
+        cell, name, connections = match.groups()
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+\s)*)\)", connections):
+            pins[pin] = net_bits(expression, widths)
+        instances[name.lstrip("\\")] = (cell, pins)
+    return {"instances": instances, "aliases": aliases, "widths": widths, "outputs": outputs}
+
+
+def bus_bit(pins, pin):
+    name, bit = port_bit(pin)
+    bits = pins.get(name, [])
+    index = len(bits) - 1 - (bit or 0)
+    if index < 0 or index >= len(bits):
+        return None
+    return bits[index]
+
+
+def load_index(module, blocks):
+    loads = {}
+    for right, left in module["aliases"]:
+        loads.setdefault(right, []).append(("alias", left, None))
+    for name, (cell, pins) in module["instances"].items():
+        if SCAN_FLOP.match(cell) and pins.get("SCD"):
+            loads.setdefault(pins["SCD"][0], []).append(("flop", name, None))
+        elif PASSING.match(cell) and pins.get("A"):
+            output = pins.get("X") or pins.get("Y")
+            if output:
+                loads.setdefault(pins["A"][0], []).append(("pass", name, output[0]))
+        elif cell in blocks:
+            for pin, bits in pins.items():
+                if pin.startswith("scan_in"):
+                    width = blocks[cell]["widths"].get(pin)
+                    for position, net in enumerate(bits):
+                        bit = f"{pin}[{width[0] - position}]" if width else pin
+                        loads.setdefault(net, []).append(("block", name, bit))
+    return loads
+
+
+def scan_stops(net, loads, outputs):
+    found = [("port", net, None)] if net in outputs else []
+    for kind, name, detail in loads.get(net, []):
+        if kind in ("alias", "pass"):
+            found += scan_stops(name if kind == "alias" else detail, loads, outputs)
+        else:
+            found.append((kind, name, detail))
+    return found
+
+
+def follow_chain(level, module, loads, blocks, start, order, position, prefix):
+    outputs = {port for port in module["outputs"] if port.startswith("scan_out")}
+    net = start
+    while True:
+        found = scan_stops(net, loads, outputs)
+        if len(found) != 1:
+            raise ScanError(f"{level}: net {net} reaches {len(found)} scan loads, where the description expects "
+                            f"{order[position] if position < len(order) else 'the scan output'}")
+        kind, name, detail = found[0]
+        if kind == "port":
+            return position, name
+        if kind == "flop":
+            expected = order[position] if position < len(order) else "the scan output"
+            if prefix + name != expected:
+                raise ScanError(f"{level}: the netlist shifts into {prefix + name} after net {net}, the description "
+                                f"names {expected}")
+            position += 1
+            net = module["instances"][name][1]["Q"][0]
+            continue
+        cell, pins = module["instances"][name]
+        block = blocks[cell]
+        position, block_out = follow_chain(cell, block, block["loads"], blocks, detail, order, position,
+                                           f"{prefix}{name}/")
+        net = bus_bit(pins, block_out)
+        if net is None:
+            raise ScanError(f"{level}: {name} has no connection on {block_out}")
+
+
+def check_order(level, netlist, block_netlists, chains):
+    blocks = {}
+    for block, path in block_netlists.items():
+        blocks[block] = read_module(path, block)
+    for block in blocks.values():
+        block["loads"] = load_index(block, blocks)
+    module = read_module(netlist, level)
+    loads = load_index(module, blocks)
+    for index, chain in enumerate(chains):
+        position, out = follow_chain(level, module, loads, blocks, chain["in"], chain["order"], 0, "")
+        if out != chain["out"] or position != len(chain["order"]):
+            raise ScanError(f"chain {index} ({chain['name']}): the netlist reaches {out} after {position} flops, "
+                            f"the description {chain['out']} after {len(chain['order'])}")
 
 
 # TESTBENCH HOOKUP
@@ -216,31 +370,11 @@ def write_hookup(level, ports, chains, folder):
     return hookup
 
 
-# Chains of a hardened block run from the top's ports with the block's instance number to the
-# block's own scan ports, with the lengths of the block's chain list.
-def block_chains(netlist, block, prefixes, block_table):
-    chains = []
-    for instance in block_instances(netlist, block):
-        number = re.search(r"(\d+)$", instance.lstrip("\\"))
-        if not number:
-            raise ScanError(f"instance {instance} of {block} has no number to find its scan ports by")
-        for chain in block_table:
-            in_bit = port_bit(chain["in"])[1]
-            out_bit = port_bit(chain["out"])[1]
-            top_in = f"{prefixes[0]}{number.group(1)}[{in_bit}]"
-            top_out = f"{prefixes[1]}{number.group(1)}[{out_bit}]"
-            chains.append({"name": f"{instance.lstrip(chr(92))} {chain['name']}", "clock": chain["clock"],
-                           "in": top_in, "out": top_out, "flops": chain["flops"]})
-    if not chains:
-        raise ScanError(f"{netlist}: no instance of {block}")
-    return chains
-
-
 # LEVEL
 def prepare(level, stage, netlist=None, chain_list=None):
     folder = WORK / level
     folder.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(Path(chain_list) if chain_list else BUILD / level / "scan_chains.tsv")
+    chains = read_chains(Path(chain_list) if chain_list else BUILD / level / f"{level}_scan_chains.txt")
     if netlist:
         netlist = Path(netlist)
         if not netlist.is_file():
@@ -260,12 +394,15 @@ def simulate(level, stage, netlist_override, chain_override, seed):
     netlists = [netlist]
     ports = module_ports(netlist, level)
 
-    for block, prefixes in LEVELS[level]["blocks"].items():
-        block_netlist, block_source, block_table = prepare(block, None)
+    block_netlists = {}
+    for block in LEVELS[level]["blocks"]:
+        block_netlist, block_source, _ = prepare(block, None)
         print(f"scan_shift: {block} from {block_source.relative_to(ROOT)}")
         module_ports(block_netlist, block)
-        chains += block_chains(netlist, block, prefixes, block_table)
+        block_netlists[block] = block_netlist
         netlists.insert(0, block_netlist)
+    check_order(level, netlist, block_netlists, chains)
+    print(f"scan_shift: the netlist holds the {len(chains)} chains of the description, flop by flop")
 
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", "".join(path.read_text() for path in netlists),
                                    re.MULTILINE)))
@@ -301,7 +438,7 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--stage", help="database to write the netlist from, such as 6_place (default: latest)")
     parser.add_argument("--netlist", help="simulate this netlist of the level instead")
-    parser.add_argument("--chains", help="chain list to use instead of the level's scan_chains.tsv")
+    parser.add_argument("--chains", help="chain description to use instead of the level's LEVEL_scan_chains.txt")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     try:
