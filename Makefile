@@ -178,26 +178,100 @@ $(eval $(call views_rules,savu_tf,$(TOP_VIEWS)))
 views-top: $(TOP_VIEWS)
 
 # HAND-OFF
-# Each level's GDS, abstract, timing models, netlist, parasitics and constraints in one folder, with
-# a manifest of their hashes.
-.PHONY: handoff handoff-engine handoff-top
+# Each level's GDS, abstract, timing models, netlist, parasitics, stand-alone constraints of every mode
+# and scan chain description in one folder, the engine's budgets with it, and a manifest of their hashes
+# and of the commit they came from.
+.PHONY: handoff handoff-engine handoff-top readback-engine readback-top
+.PHONY: sdc-engine sdc-top scan-chains-engine scan-chains-top budgets-engine
+
+MODES := func bist shift
+level_sdcs = $(foreach mode,$(MODES),build/$(1)/sdc/$(mode).sdc)
 
 handoff: handoff-engine handoff-top
 
+# The timer writes each mode's constraints as it read them on the routed layout. The sessions run one
+# after another, because each writes the patched SRAM view into the level's kit folder.
+define handoff_sdc_rules
+build/$(1)/sdc.stamp: build/$(1)/final.odb flow/handoff_sdc.tcl $(FLOW_LIB) flow/$(1)/setup.tcl \
+  $(foreach mode,$(MODES),constraints/$(1)/$(mode).sdc) constraints/margins.tcl FORCE
+	$$(call stamp)
+
+$(foreach mode,$(MODES),build/$(1)/sdc/$(mode).written.sdc) &: build/$(1)/sdc.stamp $(2)
+	mkdir -p build/$(1)/sdc
+	$(foreach mode,$(MODES),MODE=$(mode) $$(call pnr_views_stage,$(1),flow/handoff_sdc.tcl,build/$(1)/sdc/$(mode))
+	)
+
+build/$(1)/sdc/%.sdc: build/$(1)/sdc/%.written.sdc constraints/$(1)/%.sdc scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/$(1)/$$*.sdc $$< $$@
+endef
+
+$(eval $(call handoff_sdc_rules,savu_engine,$(ENGINE_ALL_VIEWS)))
+$(eval $(call handoff_sdc_rules,savu_tf,$(TOP_VIEWS)))
+
+sdc-engine: $(call level_sdcs,savu_engine)
+sdc-top: $(call level_sdcs,savu_tf)
+
+# Each written SDC timed alone on the final netlist with the sign-off run's parasitics, against that
+# run's figures.
+readback-engine: $(call level_sdcs,savu_engine) $(ENGINE)/savu_engine.v
+	scripts/readback_timing.py savu_engine
+
+readback-top: $(call level_sdcs,savu_tf) $(TOP)/savu_tf.v $(ENGINE_VIEWS)
+	scripts/readback_timing.py savu_tf
+
+# SCAN CHAIN DESCRIPTIONS
+# Traced through the final database. The top takes the engines' chains from the engine's description.
+$(ENGINE)/savu_engine_scan_chains.txt: $(ENGINE)/final.odb flow/scan_chains.tcl $(FLOW_LIB) flow/savu_engine/setup.tcl \
+  constraints/savu_engine/func.sdc constraints/margins.tcl
+	$(call pnr_views_stage,savu_engine,flow/scan_chains.tcl,$(ENGINE)/scan_chains)
+
+$(TOP)/savu_tf_scan_chains.txt: $(TOP)/final.odb $(ENGINE)/savu_engine_scan_chains.txt $(ENGINE_VIEWS) flow/scan_chains.tcl \
+  $(FLOW_LIB) flow/savu_tf/setup.tcl constraints/savu_tf/func.sdc constraints/margins.tcl
+	$(call pnr_views_stage,savu_tf,flow/scan_chains.tcl,$(TOP)/scan_chains)
+
+scan-chains-engine: $(ENGINE)/savu_engine_scan_chains.txt
+scan-chains-top: $(TOP)/savu_tf_scan_chains.txt
+
+# ENGINE BUDGETS
+# What the routed top gives each engine port group in every mode, at the slow and fast corners, set
+# against the engine's own insertion delay and port slack. One corner a session, one after another.
+ENGINE_BUDGETS := $(foreach mode,$(MODES),$(ENGINE)/budgets/$(mode).txt)
+BUDGET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+define budget_session
+MODE=$(1) CORNER=$(2) BUDGET_OUT=$(ENGINE)/budgets/raw/$(1)_$(2)_$(3).tsv \
+	  $(call pnr_views_stage,$(3),flow/budgets.tcl,$(ENGINE)/budgets/raw/$(1)_$(2)_$(3))
+endef
+
+define budget_rules
+$(ENGINE_BUDGETS) &: $(TOP)/final.odb $(ENGINE)/final.odb $(TOP_VIEWS) $(ENGINE_ALL_VIEWS) $(call level_sdcs,savu_engine) \
+  $(call level_sdcs,savu_tf) flow/budgets.tcl scripts/budgets.py $(FLOW_LIB) flow/savu_tf/setup.tcl flow/savu_engine/setup.tcl
+	mkdir -p $(ENGINE)/budgets/raw
+	$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),$(foreach level,savu_engine savu_tf,$$(call budget_session,$(mode),$(corner),$(level))
+	)))python3 scripts/budgets.py
+endef
+
+$(eval $(budget_rules))
+
+budgets-engine: $(ENGINE_BUDGETS)
+
+# GATHERING
 define handoff_rules
-$(2): build/$(1)/final.gds $(3)
+$(2): build/$(1)/final.gds $(3) $(call level_sdcs,$(1)) build/$(1)/$(1)_scan_chains.txt $(4) readback-$(5)
 	rm -rf build/handoff/$(1)
-	mkdir -p build/handoff/$(1)/constraints/$(1)
+	mkdir -p build/handoff/$(1)/sdc
 	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
 	cp build/$(1)/$(1).lef build/$(1)/$(1).v $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib) build/handoff/$(1)/
 	$(foreach corner,$(CORNERS),cp build/$(1)/parasitics/views_$(corner).spef build/handoff/$(1)/$(1)_$(corner).spef;)
-	cp constraints/$(1)/*.sdc build/handoff/$(1)/constraints/$(1)/
-	cp constraints/margins.tcl build/handoff/$(1)/constraints/
-	cd build/handoff/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	$(foreach mode,$(MODES),cp build/$(1)/sdc/$(mode).sdc build/handoff/$(1)/sdc/$(1)_$(mode).sdc;)
+	cp build/$(1)/$(1)_scan_chains.txt build/handoff/$(1)/
+	$(if $(4),mkdir -p build/handoff/$(1)/budgets && cp $(4) build/handoff/$(1)/budgets/)
+	cp build/$(1)/readback/summary.tsv build/handoff/$(1)/readback.tsv
+	scripts/manifest.sh build/handoff/$(1)
 endef
 
-$(eval $(call handoff_rules,savu_engine,handoff-engine,$(ENGINE_ALL_VIEWS)))
-$(eval $(call handoff_rules,savu_tf,handoff-top,$(TOP_VIEWS)))
+$(eval $(call handoff_rules,savu_engine,handoff-engine,$(ENGINE_ALL_VIEWS),$(ENGINE_BUDGETS),engine))
+$(eval $(call handoff_rules,savu_tf,handoff-top,$(TOP_VIEWS),,top))
 
 # SUPPLY FEED POINTS
 # Sign-off feeds the top at its TopMetal2 strap ends on the west and east die edges. The points follow

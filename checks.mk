@@ -13,13 +13,14 @@ xcheck:
 	tools/xcheck.sh
 
 # SCAN
-# A pattern is flushed through every chain of the clocked netlist.
+# Each level's chain description is followed flop by flop through its latest netlist, and a pattern is
+# flushed through every chain.
 .PHONY: scan-engine scan-top
 
-scan-engine: $(ENGINE)/7_clock.odb
+scan-engine: $(ENGINE)/savu_engine_scan_chains.txt
 	scripts/scan_shift.py savu_engine
 
-scan-top: $(TOP)/7_clock.odb $(ENGINE)/7_clock.odb
+scan-top: $(TOP)/savu_tf_scan_chains.txt $(ENGINE)/savu_engine_scan_chains.txt
 	scripts/scan_shift.py savu_tf
 
 # EQUIVALENCE
