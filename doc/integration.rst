@@ -15,8 +15,10 @@ Figures below come from the runs described in ``runs/16_top_signoff.rst``
 Views
 -----
 
-``make handoff`` gathers each level's views in ``build/handoff/LEVEL/``
-with a SHA-256 manifest.
+``make handoff`` gathers each level's views in ``build/handoff/LEVEL/``.
+Its manifest gives the SHA-256 of every file, the commit of the project
+tree and whether that tree held uncommitted changes. The target times the
+written constraints again before it gathers them (see below).
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +51,82 @@ with a SHA-256 manifest.
      - both built
    * - SPEF
      - engine, top
-     - the kit's nominal extraction rules, capacitance scaled by 1.12 at the
-       slow corner and 0.88 at the fast one
-     - both built
+     - the flow's own extraction with the kit's nominal rules, capacitance
+       scaled by 1.12 at the slow corner and 0.88 at the fast one
+     - both built; reads 42 ps less setup slack at the top's slow corner
+       than the sign-off extraction
    * - SDC
      - engine, top
-     - one a mode: `func`, `bist`, `shift`; they source
-       ``constraints/margins.tcl`` and the sign-off command's SDC helper
+     - one a mode (`func`, `bist`, `shift`), written by the timer after it
+       read the mode's constraints on the routed layout with the tree
+       built. Clocks, uncertainties, derates, port delays, loads, drivers,
+       case analysis and exceptions are given as numbers and names, and no
+       file is sourced. Port delays name the register nearest the mean
+       clock arrival as their reference pin. Every exception carries the
+       reason written above it in the source constraints
+     - both written and timed again
+   * - scan chains
+     - engine, top
+     - ``LEVEL_scan_chains.txt``, see "Test access"
      - both written
+   * - budgets
+     - engine
+     - one file a mode, see "Budgets"
+     - written
+
+The written SDCs were timed alone, each on its level's final netlist with
+the parasitics of the level's sign-off run, and compared with that run's
+figures. ``make handoff`` fails if setup or hold differs by more than 10 ps
+at the slow or fast corner. The sign-off extraction is used because the
+flow's own SPEF does not reproduce the sign-off figures (0.292 against
+0.334 ns setup at the top). These are the differences in ps
+(``runs/20_handoff.rst``, on the layouts of ``runs/17_top_52.rst`` and
+against the sign-off runs named there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - engine
+     - func
+     - 0.0
+     - +1.8
+     - 0.0
+     - 0.0
+   * - engine
+     - bist
+     - 0.0
+     - +1.8
+     - +3.4
+     - −1.6
+   * - engine
+     - shift
+     - +3.7
+     - +1.8
+     - +3.4
+     - −1.6
+   * - top
+     - func, bist
+     - 0.0
+     - +9.2
+     - 0.0
+     - 0.0
+   * - top
+     - shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+
+The written files choose one reference register over all three corners,
+where the sign-off run chooses one at each corner alone. Port paths at the
+fast corner therefore move by a few ps. The largest move is the top's
+output paths from the engines' `scan_out` pins.
 
 Flat timing across both levels with extracted parasitics passes in every
 mode at the slow and fast corners: setup +0.283 ns, hold +0.062 ns at worst
@@ -79,6 +149,106 @@ Inside the block, every engine port is registered on both sides. The engine
 keeps 40% of the `clk` period (2.963 ns) for each port path and the top takes
 the other 60% (4.444 ns) for its wiring. The engine's Liberty view holds its
 side of these paths.
+
+``make budgets-engine`` measures on the routed top what it gives each
+engine port group, at the slow corner for setup and the fast corner for
+hold, with the flow's own extraction. The figures below come from
+``runs/20_handoff.rst`` on the layouts of ``runs/17_top_52.rst``. Each figure is the worst of the four
+engines, and ``build/savu_engine/budgets/MODE.txt`` names the engine,
+the clock arrival at the engine's `clk` pin, the cells that drive each
+input and the largest load on each output. In functional mode `clk`
+reaches the engine pins 1.447 to 1.643 ns after the top's pin at the slow
+corner and 0.586 to 0.684 ns at the fast one. The engine's own tree adds
+1.214 ns (slow) and 0.487 ns (fast) to its mean register.
+
+The table compares the functional mode with the split, counting both sides
+from the engine's mean register clock as its constraints do. "Used" is the
+delay that the top's wiring and repeaters take outside the engine, against
+the 4.444 ns it may take. The engine's margin is its own worst slack on the
+group with the 4.444 ns budget. The two margins come from the worst bit of
+each side and need not belong to one path. `bist` mode gives the same
+figures, except that `bist_en` is timed inside the engine there (1.109 ns
+used, engine margin 2.065 ns). `scan_en` and `test_mode` are held by case analysis and have no
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - Used, ns
+     - Top margin, ns
+     - Engine margin, ns
+     - Hold, top / engine, ns
+   * - `bkt_data`, `bkt_valid`, `bkt_first`
+     - in
+     - 2.210
+     - 2.234
+     - 1.568
+     - 0.158 / 0.140
+   * - `bkt_credit`
+     - out
+     - 0.945
+     - 3.499
+     - 1.813
+     - 0.246 / 0.187
+   * - `cfg_frac`, `cfg_win`
+     - in
+     - 1.236
+     - 3.208
+     - 1.765
+     - 0.113 / 0.126
+   * - `trk_credit`
+     - in
+     - 1.423
+     - 3.021
+     - 1.701
+     - 0.194 / 0.158
+   * - `trk_data`, `trk_valid`, `trk_last`, `trk_empty`
+     - out
+     - 1.395
+     - 3.049
+     - 1.392
+     - 0.019 / 0.178
+   * - `bist_addr`, `bist_cmd`, `bist_en`
+     - in
+     - 1.203
+     - 3.241
+     - 1.367
+     - 0.119 / 0.143
+   * - `bist_fail`
+     - out
+     - 4.331
+     - 0.113
+     - 1.551
+     - 0.167 / 0.203
+   * - `rst_n`
+     - in
+     - 1.984
+     - 2.460
+     - 0.645
+     - 0.288 / 0.236
+   * - `scan_in`
+     - in
+     - 5.391
+     - −0.947
+     - 1.548
+     - 0.203 / 0.144
+   * - `scan_out`
+     - out
+     - 5.647
+     - −1.203
+     - 0.434
+     - 0.207 / 0.183
+
+The scan ports run straight from the top's test pins to the engines with no
+repeater register, so their top side takes the 2.963 ns test budget outside
+the block as well and exceeds the split. In shift mode they exceed the
+engine's 16 ns by 2.4 and 2.7 ns. The engine's own side covers this (0.475 ns
+of top sign-off slack on the `scan_out` paths, 21.5 ns in shift mode), but an
+engine change that spends its scan margin would not be caught by the
+engine's constraints. `bist_fail` leaves the top only 0.113 ns of its share,
+and the hold margin of `trk_data` outside the engine is 19 ps.
 
 Clocks
 ------
@@ -141,6 +311,16 @@ functions are specified in the Savu-TF interface, sections "Top ports",
    * - `BIST_RESULT`
      - register
      - fail flag of each of the 16 macros
+
+Each level's scan chains are described in ``LEVEL_scan_chains.txt`` among
+its hand-off views, traced from the final database. Every chain has a header
+line (``chain N scan_in PIN scan_out PIN clock CLOCK length N``), followed by
+its flops in shift order from the scan input, one per line. The top's file
+holds all 41 chains, the engines' flops named under their instance
+(``u_engine0/...``). The scan shift check follows this file flop by flop
+through the netlist, then flushes a pattern through every chain. The clock
+named is the functional domain; in shift mode every flop runs on `scan_clk`
+at the top and on `clk` inside an engine.
 
 Every chain holds at most 800 flops and stays in one clock domain. Each
 engine has 8 chains of 441 or 442 flops, and the top's main domain 8 chains of

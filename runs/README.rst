@@ -172,3 +172,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - 4 gcell edges short of tracks
      - 1 router, 0 DRC
      - 730,889 cells, 770,133 macros
+   * - 20_handoff
+     - both
+     - hand-off views, SDCs timed again within 10 ps of sign-off, engine budgets, scan chain descriptions
+     - +0.334 (read-back)
+     - 0
+     - +0.088 (read-back, shift)
+     - 
+     - 
+     - 
