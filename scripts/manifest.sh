@@ -12,7 +12,7 @@ fi
 {
   echo "# commit $commit"
   echo "# tree $state"
-  (cd "$folder" && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum)
+  (cd "$folder" && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum)
 } > "$folder/MANIFEST.sha256.new"
 mv "$folder/MANIFEST.sha256.new" "$folder/MANIFEST.sha256"
 echo "manifest: $folder, $(grep -vc '^#' "$folder/MANIFEST.sha256") files, commit $commit ($state)"
