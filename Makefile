@@ -226,7 +226,7 @@ early-top-netlist: $(TOP)/synth.v $(ENGINE_VIEWS)
 	signoff run signoff/savu_tf.toml --early $(TOP)/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: check-engine equiv-engine early-engine early-top-netlist xcheck function-engine function-top
+ci: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-engine function-top
 
 # PICTURES
 pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png $(NOTES)/savu_engine_route.png

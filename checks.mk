@@ -12,6 +12,37 @@ function-engine:
 xcheck:
 	tools/xcheck.sh
 
+# MACRO PROBE
+# The bench again, with monitors bound to the SRAM models: every bin read must be written into an
+# engine's bucket queue within 5 cycles, and every macro's BIST pins must follow the march. The
+# sign-off bench stays at the ports, so these run here. Each case patches a copy of the RTL and must
+# make the probe fail with its own message.
+.PHONY: probe probe-netlist probe-cases
+
+PROBE_CASES := bucket_bus_register engine_bist_polarity
+probe_message_bucket_bus_register := bin-to-queue latency over 5 cycles
+probe_message_engine_bist_polarity := march:
+
+probe:
+	tools/probe.sh build/probe/rtl
+
+probe-netlist: $(TOP)/savu_tf.v $(ENGINE)/savu_engine.v
+	tools/probe.sh build/probe/netlist --netlist
+
+probe-cases: $(addprefix probe-case-,$(PROBE_CASES))
+
+probe-case-%: tests/cases/%.patch
+	rm -rf build/probe/cases/$*
+	mkdir -p build/probe/cases/$*
+	cp -r rtl build/probe/cases/$*/
+	patch -s -p1 -d build/probe/cases/$* < $<
+	if tools/probe.sh build/probe/cases/$*/out build/probe/cases/$*/rtl > build/probe/cases/$*/probe.log 2>&1; then \
+	  echo "probe case $*: the probe passed on the patched RTL"; exit 1; \
+	fi
+	grep -h -m 1 "^PROBE FAIL.*$(probe_message_$*)" build/probe/cases/$*/out/run.*.log | head -1 | grep . \
+	  || { tail -5 build/probe/cases/$*/probe.log; echo "probe case $*: no failure with '$(probe_message_$*)'"; exit 1; }
+	@echo "probe case $*: fails as expected"
+
 # SCAN
 # A pattern is flushed through every chain of the clocked netlist.
 .PHONY: scan-engine scan-top
