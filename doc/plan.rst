@@ -182,14 +182,20 @@ The rest of the block must keep up with the sustained workload:
   at most 64 records in 113 cycles, which leaves 49 cycles for the reads of
   `track_out`.
 
-A bin read reaches the engine's bucket queue in 5 cycles. We count the
-edges from the one at which the bin captures the read address (edge 0):
+A bin read reaches the engine's bucket queue in 5 cycles. We count rising
+`clk` edges from edge 0, at which the bin's macro samples its port-B read
+enables (`B_MEN`, `B_REN`) high with the word's address:
 
 #. Edge 1 registers the read data at the bin.
 #. Edge 2 registers it in the dispatcher lane.
 #. Edge 3 registers it in a repeater at the engine's pin edge.
 #. Edge 4 registers it in the engine's input register.
-#. Edge 5 writes it into the queue.
+#. Edge 5 is the one at which the queue's macro samples its port-A write
+   enables (`A_MEN`, `A_WEN`) high with the word.
+
+The latency of a word is the number of its last edge, and no word may take
+more than 5. The bin's own address register, one edge before edge 0, is not
+counted.
 
 The bus is push-only. The dispatcher starts a bucket only with a credit, and
 the engine returns `bkt_credit` when it has read the bucket out of its
