@@ -19,9 +19,10 @@ xcheck:
 # make the probe fail with its own message.
 .PHONY: probe probe-netlist probe-cases
 
-PROBE_CASES := bucket_bus_register engine_bist_polarity
+PROBE_CASES := bucket_bus_register engine_bist_polarity collar_write_stuck
 probe_message_bucket_bus_register := bin-to-queue latency over 5 cycles
 probe_message_engine_bist_polarity := march:
+probe_message_collar_write_stuck := march:
 
 probe:
 	tools/probe.sh build/probe/rtl
