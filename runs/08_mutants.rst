@@ -95,3 +95,48 @@ store's read during a write, and the BIST data polarity of one engine. One
 more, `u_bist_repeat_spine.addr_out` without reset, was set aside by the
 sign-off command's rule for a RAM's idle pins.
 
+Survivors at the macro pins
+---------------------------
+
+The sign-off bench stays at the ports, so it cannot count a check at a macro
+pin. We read each survivor again against the specification. Two are caught
+by the macro probe that runs beside the bench (``runs/19_bench_latency.rst``),
+and two differ from the design only where no test can see them. The sign-off
+function rerun of that record draws the same mutants and gives the same
+figures, 26 of 30 and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - `u_engine3.bist_cmd_port[2]` inverted (BIST data polarity)
+     - Caught by the probe. March C- in the interface's BIST section starts
+       with w0, so every address must see writes and reads of 0, 1, 0, 1, 0.
+       The mutant writes 1 first at both macros of engine 3. Writes and
+       compares are inverted alike, so the collars find no fault and no port
+       shows it.
+   * - `u_engine1.u_cand_store.u_collar.op_write` stuck at 1 (control draw)
+     - Caught by the probe. It writes in every cycle of the march, also in
+       read cycles, where March C- has one operation a cycle.
+   * - Candidate store read enable high during a write
+     - No test can tell. The specification sets no rule on the macro's read
+       enable in a write cycle, and the kit's macro defines that case as a
+       write-through read. The word it puts on the read data is the one just
+       written, and the engine takes read data only for the reads that
+       `track_out` asks for, so no output depends on it.
+   * - `u_engine1.u_seed_gen.select_seed` without reset
+     - No test can tell. The register loads `issue_valid & ~bucket_void` at
+       every edge, and reset holds `issue_valid` at 0, so it is 0 from the
+       first edge of the reset on. Before that edge its only reader, the
+       interpolation stage, is held in reset by the same engine reset. The
+       interface does not describe this register.
+   * - `u_repeat_eng0.bkt_credit_out` without reset
+     - No test can tell. It reloads from the engine's `bkt_credit`, which the
+       same reset clears, so it is 0 from the first edge of the reset on. A
+       credit pulse that is in the repeater when the reset falls reaches only
+       the dispatcher's credit counters, which are in reset at that time. The
+       interface does not describe the repeaters' outputs, and a check on
+       this pin would fire only when a reset falls in the one cycle of an
+       engine 0 credit pulse, which the bench cannot aim at from the ports.
+

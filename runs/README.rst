@@ -172,3 +172,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - 4 gcell edges short of tracks
      - 1 router, 0 DRC
      - 730,889 cells, 770,133 macros
+   * - 19_bench_latency
+     - both
+     - macro probe on the RTL and routed netlists, function and gate-level sign-off runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
