@@ -235,3 +235,92 @@ proc check_abstract_outside {lef_file areas} {
   }
   return $checked
 }
+
+# BANDS ALONG THE PIN EDGES
+# The block's own wires jog beside its pins, so its obstructions there are ragged. The upper level's
+# global router, short of tracks, lays upper-layer wires off their tracks, and its detailed router
+# then reached rst_n of a mirrored engine sideways between the block's shapes and ended with a spacing
+# fault against them. Along each edge that holds pins, the pins' layer is obstructed in a band as deep
+# as the ragged shapes, with a gap of the layer's spacing on each side of every pin, so that the upper
+# level reaches each pin straight across the edge. Boxes are in DBU.
+proc pin_edge_bands {layers depth} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set band [expr {round($depth * $dbu)}]
+  array set gaps {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $layers} {
+          continue
+        }
+        if {[$box yMin] == [$die yMin]} {
+          set edge south
+        } elseif {[$box yMax] == [$die yMax]} {
+          set edge north
+        } elseif {[$box xMin] == [$die xMin]} {
+          set edge west
+        } elseif {[$box xMax] == [$die xMax]} {
+          set edge east
+        } else {
+          error "abstract: pin [$bterm getName] does not touch the die edge"
+        }
+        set spacing [[$tech findLayer $layer] getSpacing]
+        if {$edge in {south north}} {
+          lappend gaps($edge,$layer) [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        } else {
+          lappend gaps($edge,$layer) [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+        }
+      }
+    }
+  }
+  set result {}
+  foreach key [lsort [array names gaps]] {
+    lassign [split $key ,] edge layer
+    switch $edge {
+      south { set across [list [$die yMin] [expr {[$die yMin] + $band}]] }
+      north { set across [list [expr {[$die yMax] - $band}] [$die yMax]] }
+      west { set across [list [$die xMin] [expr {[$die xMin] + $band}]] }
+      east { set across [list [expr {[$die xMax] - $band}] [$die xMax]] }
+    }
+    lassign $across low high
+
+    # The whole edge less the pin gaps
+    if {$edge in {south north}} {
+      set start [$die xMin]
+      set edge_end [$die xMax]
+    } else {
+      set start [$die yMin]
+      set edge_end [$die yMax]
+    }
+    set pieces {}
+    foreach gap [lsort -integer -index 0 $gaps($key)] {
+      lassign $gap gap_from gap_to
+      if {$gap_from > $start} {
+        lappend pieces [list $start $gap_from]
+      }
+      set start [expr {max($start, $gap_to)}]
+    }
+    lappend pieces [list $start $edge_end]
+    set boxes {}
+    foreach piece $pieces {
+      lassign $piece start end
+      if {$end <= $start} {
+        continue
+      }
+      if {$edge in {south north}} {
+        lappend boxes [list [expr {max($start, [$die xMin])}] $low [expr {min($end, [$die xMax])}] $high]
+      } else {
+        lappend boxes [list $low [expr {max($start, [$die yMin])}] $high [expr {min($end, [$die yMax])}]]
+      }
+    }
+    lappend result $layer $boxes
+  }
+  return $result
+}

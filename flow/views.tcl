@@ -23,9 +23,13 @@ extract_routed $build/parasitics/views $corner
 set reserved [reserved_areas]
 puts "views: [free_reserved_areas $reserved] obstructions taken out of [llength $reserved] reserved areas"
 write_abstract_lef $build/$level.lef
-set keepouts [clip_keepouts [wide_shape_keepouts] $reserved]
+set keepouts [dict create]
+foreach {layer boxes} [concat [wide_shape_keepouts] [pin_edge_bands $abstract_band_layers $abstract_pin_band]] {
+  dict lappend keepouts $layer {*}$boxes
+}
+set keepouts [clip_keepouts $keepouts $reserved]
 check_keepouts_clear_of_pins $keepouts
-puts "views: [add_keepouts_to_abstract $build/$level.lef $keepouts] wide-shape keep-outs added to the abstract"
+puts "views: [add_keepouts_to_abstract $build/$level.lef $keepouts] keep-outs added to the abstract"
 if {[llength $reserved] > 0} {
   puts "views: [check_abstract_outside $build/$level.lef $reserved] obstructions lie outside the reserved areas"
 }

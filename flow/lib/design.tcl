@@ -71,6 +71,9 @@ proc read_corner_libraries {corners} {
 proc read_constraints {mode} {
   read_sdc constraints/$::level/$mode.sdc
   source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+  foreach {layer resistance capacitance} $::layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
 }

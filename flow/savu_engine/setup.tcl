@@ -22,6 +22,12 @@ set row_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set site_width 0.48
 set track_step_y 0.42
 
+# ABSTRACT
+# The band along the pin edges covers the block's metal that jogs beside its pins, up to 1.0 um
+# inside the die edge, and its spacing. It obstructs the pins' layers.
+set abstract_pin_band 1.5
+set abstract_band_layers {Metal4}
+
 # POWER GRID
 set metal4_pitch 60.0
 set metal5_pitch 40.0
@@ -49,6 +55,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.15
 # Hold into the SRAMs needs more than the cells alone.
 set hold_margin 0.1
+
+# WIRE ESTIMATES
+# The platform's layer values: the engine's detailed route lands within 0.16 ns of its global route.
+set layer_rc {}
 
 # GLOBAL ROUTE
 # Share of each layer's tracks held back from the global router. Metal2 is crowded by the cells' pins

@@ -147,10 +147,14 @@ foreach engine $engines k {0 1 2 3} {
 # PINS
 # Hit links 0 to 2 enter the north channel from the west and 3 to 5 the south channel, the track link
 # leaves east under the keep-out, and the register, test and scan pins stand in the southeast bay.
+# The links' pins face their channel and the strip beside the engine, never the spine's memories: a
+# pin beside u_bin0 had to climb the narrow first gap to its channel.
 set north_links [port_names hit0_* hit1_* hit2_*]
 set south_links [port_names hit3_* hit4_* hit5_*]
-set_io_pin_constraint -pin_names $north_links -region left:[format %.2f $middle_y]-[format %.2f [expr {$spine_top + 150}]]
-set_io_pin_constraint -pin_names $south_links -region left:[format %.2f [expr {$spine_bottom - 150}]]-[format %.2f $middle_y]
+set north_channel_bottom [expr {$middle_y + $memory_height + $macro_halo}]
+set south_channel_top [expr {$middle_y - $memory_height - $macro_halo}]
+set_io_pin_constraint -pin_names $north_links -region left:[format %.2f $north_channel_bottom]-[format %.2f [expr {$spine_top + 150}]]
+set_io_pin_constraint -pin_names $south_links -region left:[format %.2f [expr {$spine_bottom - 150}]]-[format %.2f $south_channel_top]
 set_io_pin_constraint -pin_names [port_names trk_*] -region right:[format %.2f $spine_bottom]-[format %.2f [expr {$keep_out_bottom - 20}]]
 set bay_left [expr {$right_x + $engine_width + 20}]
 set south_pins [port_names clk rst_n reg_* scan_* test_mode bist_*]

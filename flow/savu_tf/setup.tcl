@@ -24,7 +24,7 @@ set keep_out_width_share 0.2
 set keep_out_height_share [expr {1.0 / 3}]
 # Spare width of the spine shared out between its gaps from west to east. The middle gap is the widest,
 # for the logic that serves both rows, and the last gap and the east end carry the track FIFO to its port.
-set spine_gap_shares {0.02 0.03 0.55 0.20 0.20}
+set spine_gap_shares {0.07 0.06 0.52 0.175 0.175}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set signal_layers Metal2-TopMetal1
@@ -35,6 +35,12 @@ set track_step_y 0.42
 # Cells kept at each engine's pin edge (%d is the engine): its repeater registers, which carry the
 # lane and track buses across the channel, and their reset pipeline.
 set engine_region_cells {u_repeat_eng%d.* u_repeat_eng%d_bist.* u_reset_repeat_eng%d.*}
+
+# ABSTRACT
+# The band along the pin edges covers the block's metal that jogs beside its pins, up to 1.0 um
+# inside the die edge, and its spacing. It obstructs the pins' layers.
+set abstract_pin_band 1.5
+set abstract_band_layers {Metal3 Metal4}
 
 # POWER GRID
 set metal4_pitch 60.0
@@ -68,6 +74,14 @@ set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.15
 # Hold into the SRAMs needs more than the cells alone.
 set hold_margin 0.1
+
+# WIRE ESTIMATES
+# The platform prices Metal5 at 0.086 fF/um, but the spine's long buses on Metal5 extract at 0.192 fF/um
+# among their neighbours (scripts/fit_layer_rc.py on the routed top of runs/17_top_52.rst), so global
+# route foresaw under half their load and detailed routing lost 2.5 ns on two such wires. Metal5 takes
+# the fitted capacitance and TopMetal1 both fitted values (kohm/um, pF/um). The other layers keep the
+# platform's values, whose resistance lies above the fit and keeps estimates on the safe side.
+set layer_rc {Metal5 6.84e-04 1.92e-04 TopMetal1 2.1e-05 1.39e-04}
 
 # GLOBAL ROUTE
 # Share of each layer's tracks held back from the global router, most on the crowded Metal2.
