@@ -63,29 +63,12 @@ equiv-engine: $(ENGINE)/5_stitch.odb
 	tools/equiv.sh savu_engine 5_stitch
 
 # SIGN-OFF
-# Every level from its RTL to GDS, then the sign-off command and the own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
-# The engine's run comes first, since the top's levels check reads it.
-.PHONY: signoff signoff-engine signoff-top
+# Both levels from their RTL to GDS, the sign-off command on every configuration with the release runs,
+# the own checks and the hand-off views (scripts/signoff_all.sh, which times each step).
+.PHONY: signoff
 
-signoff: signoff-engine signoff-top
-
-signoff-engine: $(ENGINE)/final.gds $(ENGINE_VIEWS) $(ENGINE)/7_clock.odb
-	status=0; \
-	signoff run signoff/savu_engine.toml -j 8 || status=1; \
-	signoff run signoff/savu_engine_bist.toml --only power,ir -j 8 --out build/signoff/savu_engine_bist.power || status=1; \
-	scripts/scan_shift.py savu_engine || status=1; \
-	scripts/strict_antenna.sh savu_engine || status=1; \
-	exit $$status
-
-signoff-top: signoff-engine $(TOP)/final.gds
-	status=0; \
-	signoff run signoff/savu_tf.toml -j 8 || status=1; \
-	signoff run signoff/savu_tf_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_bist.power || status=1; \
-	scripts/scan_shift.py savu_tf || status=1; \
-	scripts/flat_timing.sh savu_tf savu_engine || status=1; \
-	scripts/strict_antenna.sh savu_tf || status=1; \
-	exit $$status
+signoff:
+	scripts/signoff_all.sh
 
 # ANTENNAS
 # The kit's antenna deck with diode credit only where a diode is drawn, on each level's GDS. Sign-off's
