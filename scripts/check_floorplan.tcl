@@ -140,6 +140,42 @@ foreach inst [$block getInsts] {
 }
 verdict macro_orientation [expr {![llength $wrong]}] "macros fixed at N or FS, wrong: [expr {[llength $wrong] ? [join $wrong {, }] : "none"}]"
 
+# CHANNELS BETWEEN PARTITIONS
+# Engines side by side in a row face each other across a plain channel of at most 40 um, with no cell
+# placed in it.
+set engines [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "savu_engine" ? $inst : [continue]}
+}]]
+set channels {}
+set crowded {}
+foreach first $engines {
+  foreach second $engines {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] || [$a yMin] >= [$b yMax] || [$b yMin] >= [$a yMax]} continue
+    set width [microns [expr {[$b xMin] - [$a xMax]}]]
+    set bottom [microns [expr {max([$a yMin], [$b yMin])}]]
+    set top [microns [expr {min([$a yMax], [$b yMax])}]]
+    set left [microns [$a xMax]]
+    set right [microns [$b xMin]]
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+      if {[overlap_area [$inst getBBox] $left $bottom $right $top] > 0} {
+        incr inside
+      }
+    }
+    lappend channels [format "%s|%s %.2f um" [$first getName] [$second getName] $width]
+    if {$width > 40.0 || $inside > 0} {
+      lappend crowded [format "%s|%s %.2f um with %d cells" [$first getName] [$second getName] $width $inside]
+    }
+  }
+}
+if {[llength $engines] > 1} {
+  verdict channels [expr {[llength $channels] > 0 && ![llength $crowded]}] \
+    "[llength $channels] channels between engines: [join $channels {, }]; over 40 um or holding cells: [expr {[llength $crowded] ? [join $crowded {, }] : "none"}]"
+}
+
 # PIN SIDES
 proc side {bterm} {
   global die_left die_bottom die_right die_top
