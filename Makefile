@@ -108,8 +108,8 @@ $(eval $(call stage_rules,savu_tf,9_antennas,flow/antennas.tcl,$(TOP)/8_global_r
 # The top's first detailed route leaves antenna faults on its long wires, which the ECO stage repairs,
 # so rules and antennas are judged after that stage.
 $(eval $(call stage_rules,savu_tf,10_route,flow/detail_route.tcl,$(TOP)/9_antennas.odb,placement power_grid routed clocked timed))
-# Two router markers stay at the rst_n pins of the mirrored engines, against the Metal4 obstruction of
-# the engine's abstract beside the pin. The sign-off routing check judges them.
+# The router's marker count is read from the stage's report, and the sign-off routing check judges
+# the routed top.
 $(eval $(call stage_rules,savu_tf,11_eco,flow/savu_tf/eco.tcl,$(TOP)/10_route.odb,placement power_grid routed antennas clocked timed))
 $(eval $(call stage_rules,savu_tf,12_fill,flow/fill.tcl,$(TOP)/11_eco.odb,placement power_grid routed antennas))
 
