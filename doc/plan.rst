@@ -430,6 +430,16 @@ track buses stay short. Bin read data for the far side and the FIFO halves
 cross the spine through the gaps between macros. Repeater registers and lanes
 are held near their engines by region constraints.
 
+Over a memory only TopMetal1 runs north to south, about one track in each
+7.2 µm gcell, so every other crossing of the spine needs a gap. The bucket
+sorter's shared state serves the hit ports of both rows at the west end, so
+the first two gaps are 52 and 45 µm (0.07 and 0.06 of the spine's spare
+width), the middle gap, which holds the logic that serves both rows, takes
+0.52, and the gaps on both sides of the track FIFO 0.175 each. The hit link
+pins face their own channel and the strip beside their engine, never a
+memory. The reasons and the global routes that chose these shares are in
+``runs/21_top_closure.rst``.
+
 Engines and bays
 ~~~~~~~~~~~~~~~~
 
