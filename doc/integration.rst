@@ -9,8 +9,8 @@ for the chip's process and temperature monitor. The ports and registers are
 specified in the Savu-TF interface, and the floorplan and budgets are
 derived in the Savu-TF plan.
 
-Figures below come from the runs described in ``runs/16_top_signoff.rst``
-(engine) and ``runs/17_top_52.rst`` (top).
+Figures below come from the clean-checkout run of release 1.0
+(``runs/release_1.0.rst``), unless a section names another run.
 
 Views
 -----
@@ -80,8 +80,8 @@ figures. ``make handoff`` fails if setup or hold differs by more than 10 ps
 at the slow or fast corner. The sign-off extraction is used because the
 flow's own SPEF does not reproduce the sign-off figures (0.292 against
 0.334 ns setup at the top). These are the differences in ps
-(``runs/20_handoff.rst``, on the layouts of ``runs/17_top_52.rst`` and
-against the sign-off runs named there):
+in the release run (``runs/release_1.0.rst``; the method is in
+``runs/20_handoff.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -113,25 +113,54 @@ against the sign-off runs named there):
    * - top
      - func, bist
      - 0.0
-     - +9.2
+     - −6.5
      - 0.0
      - 0.0
    * - top
      - shift
      - 0.0
      - 0.0
-     - 0.0
-     - 0.0
+     - −6.3
+     - −5.4
 
 The written files choose one reference register over all three corners,
 where the sign-off run chooses one at each corner alone. Port paths at the
-fast corner therefore move by a few ps. The largest move is the top's
-output paths from the engines' `scan_out` pins.
+fast corner therefore move by a few ps.
 
-Flat timing across both levels with extracted parasitics passes in every
-mode at the slow and fast corners: setup +0.283 ns, hold +0.062 ns at worst
-(``scripts/flat_timing.sh savu_tf savu_engine``), 51 ps and 26 ps under the
-top's own sign-off figures.
+Flat timing
+-----------
+
+The flat run links the top's final netlist with each engine's, reads the
+sign-off extraction of both levels (each engine's SPEF under its instance)
+and times every mode at the slow and fast corners
+(``scripts/flat_timing.sh savu_tf savu_engine``). Every session annotates
+every driver. In the release run (``runs/release_1.0.rst``) it gives, in ns:
+
+======  ======  =====  =====  =====  ============================================  ========================
+Mode    Corner  Setup  TNS    Hold   Worst setup path                              Top's own sign-off
+======  ======  =====  =====  =====  ============================================  ========================
+func    slow    0.389  0      0.336  u_reset_sorter.stage2 to                      0.486 / 0.365
+                                     u_bucket_sorter.base_high_next[4]
+func    fast    2.763  0      0.107  same                                          2.827 / 0.107
+bist    slow    0.389  0      0.336  same                                          0.486 / 0.365
+bist    fast    2.763  0      0.107  same                                          2.827 / 0.107
+shift   slow    1.053  0      0.302  rst_n to u_bucket_sorter.base_high_next[8]    1.053 / 0.310
+shift   fast    4.748  0      0.036  rst_n to u_engine0/...port_wdata[27]          4.765 / 0.031
+======  ======  =====  =====  =====  ============================================  ========================
+
+The worst hold path is `rst_sync_main.stage2` to the image request
+synchronizer at slow, `u_reset_repeat_eng2.stage2` to
+`u_repeat_eng2.cfg_win_out[11]` at fast in func and bist, and `reg_wdata[19]`
+to `u_reg_port.win[19]` in shift. Flat setup lies 97 ps under the top's own
+sign-off in func and bist, where the top's run sees each engine as its
+timing view. No TNS in any session.
+
+Clock skew and insertion across the hierarchy come from the same sessions
+(slow corner, func). `clk` reaches the 6,311 top registers 3.377 to
+3.607 ns after its pin and each engine's 3,533 registers within 0.149 ns,
+the four engines between 3.375 and 3.571 ns. All 20,443 registers of both
+levels lie within 0.232 ns, and the 16 top SRAMs within 0.089 ns. `reg_clk`
+reaches its 469 registers within 0.026 ns.
 
 Budgets
 -------
@@ -153,12 +182,13 @@ side of these paths.
 ``make budgets-engine`` measures on the routed top what it gives each
 engine port group, at the slow corner for setup and the fast corner for
 hold, with the flow's own extraction. The figures below come from
-``runs/20_handoff.rst`` on the layouts of ``runs/17_top_52.rst``. Each figure is the worst of the four
+the release run of ``runs/release_1.0.rst`` (the method is in
+``runs/20_handoff.rst``). Each figure is the worst of the four
 engines, and ``build/savu_engine/budgets/MODE.txt`` names the engine,
 the clock arrival at the engine's `clk` pin, the cells that drive each
 input and the largest load on each output. In functional mode `clk`
-reaches the engine pins 1.447 to 1.643 ns after the top's pin at the slow
-corner and 0.586 to 0.684 ns at the fast one. The engine's own tree adds
+reaches the engine pins 2.110 to 2.398 ns after the top's pin at the slow
+corner and 0.836 to 0.938 ns at the fast one. The engine's own tree adds
 1.214 ns (slow) and 0.487 ns (fast) to its mean register.
 
 The table compares the functional mode with the split, counting both sides
@@ -167,7 +197,7 @@ delay that the top's wiring and repeaters take outside the engine, against
 the 4.444 ns it may take. The engine's margin is its own worst slack on the
 group with the 4.444 ns budget. The two margins come from the worst bit of
 each side and need not belong to one path. `bist` mode gives the same
-figures, except that `bist_en` is timed inside the engine there (1.109 ns
+figures, except that `bist_en` is timed inside the engine there (0.881 ns
 used, engine margin 2.065 ns). `scan_en` and `test_mode` are held by case analysis and have no
 budget.
 
@@ -182,73 +212,74 @@ budget.
      - Hold, top / engine, ns
    * - `bkt_data`, `bkt_valid`, `bkt_first`
      - in
-     - 2.210
-     - 2.234
+     - 2.180
+     - 2.264
      - 1.568
-     - 0.158 / 0.140
+     - 0.052 / 0.140
    * - `bkt_credit`
      - out
-     - 0.945
-     - 3.499
+     - 0.959
+     - 3.485
      - 1.813
-     - 0.246 / 0.187
+     - 0.184 / 0.187
    * - `cfg_frac`, `cfg_win`
      - in
-     - 1.236
-     - 3.208
+     - 1.296
+     - 3.148
      - 1.765
-     - 0.113 / 0.126
+     - 0.070 / 0.126
    * - `trk_credit`
      - in
-     - 1.423
-     - 3.021
+     - 0.968
+     - 3.476
      - 1.701
-     - 0.194 / 0.158
+     - 0.064 / 0.158
    * - `trk_data`, `trk_valid`, `trk_last`, `trk_empty`
      - out
-     - 1.395
-     - 3.049
+     - 1.506
+     - 2.938
      - 1.392
-     - 0.019 / 0.178
+     - 0.067 / 0.178
    * - `bist_addr`, `bist_cmd`, `bist_en`
      - in
-     - 1.203
-     - 3.241
+     - 0.965
+     - 3.479
      - 1.367
-     - 0.119 / 0.143
+     - 0.063 / 0.143
    * - `bist_fail`
      - out
-     - 4.331
-     - 0.113
+     - 3.970
+     - 0.474
      - 1.551
-     - 0.167 / 0.203
+     - 0.225 / 0.203
    * - `rst_n`
      - in
-     - 1.984
-     - 2.460
+     - 2.129
+     - 2.315
      - 0.645
-     - 0.288 / 0.236
+     - 0.236 / 0.236
    * - `scan_in`
      - in
-     - 5.391
-     - −0.947
+     - 4.800
+     - −0.356
      - 1.548
-     - 0.203 / 0.144
+     - 0.111 / 0.144
    * - `scan_out`
      - out
-     - 5.647
-     - −1.203
+     - 5.246
+     - −0.802
      - 0.434
-     - 0.207 / 0.183
+     - 0.269 / 0.183
 
 The scan ports run straight from the top's test pins to the engines with no
 repeater register, so their top side takes the 2.963 ns test budget outside
-the block as well and exceeds the split. In shift mode they exceed the
-engine's 16 ns by 2.4 and 2.7 ns. The engine's own side covers this (0.475 ns
-of top sign-off slack on the `scan_out` paths, 21.5 ns in shift mode), but an
-engine change that spends its scan margin would not be caught by the
-engine's constraints. `bist_fail` leaves the top only 0.113 ns of its share,
-and the hold margin of `trk_data` outside the engine is 19 ps.
+the block as well and exceeds the split by 0.356 ns (`scan_in`) and 0.802 ns
+(`scan_out`). In shift mode they exceed the engine's 16 ns by 1.8 and 2.3 ns.
+The engine's own side covers this (0.434 ns of engine margin on `scan_out`,
+21.5 ns in shift mode), but an engine change that spends its scan margin
+would not be caught by the engine's constraints. `bist_fail` leaves the top
+0.474 ns of its share, and the hold margin of `bkt_data` outside the engine
+is 52 ps.
 
 Clocks
 ------
@@ -262,11 +293,11 @@ The top's clock tree drives the engines' `clk` pins. The engine's timing
 view gives the insertion delay inside the engine, and the top's tree gives
 each engine clock pin the correspondingly earlier arrival, so that the
 registers of both levels see one clock. The chip sees only the top's clock
-pins. In the flat timing run of ``runs/17_top_52.rst`` (slow corner,
-extracted wires), `clk` reaches the top's registers 2.813 to 3.165 ns after
-its pin and the engines' registers 2.628 to 2.873 ns after it, a spread of
-0.537 ns over all 20,443 registers; `reg_clk` reaches its 469 registers
-1.111 to 1.158 ns after its pin.
+pins. In the flat timing run of release 1.0 (slow corner, extracted wires),
+`clk` reaches the top's registers 3.377 to 3.607 ns after its pin and the
+engines' registers 3.375 to 3.571 ns after it, a spread of 0.232 ns over all
+20,443 registers; `reg_clk` reaches its 469 registers 0.898 to 0.924 ns
+after its pin.
 
 Test access
 -----------
@@ -340,8 +371,9 @@ A BIST run goes as follows:
 #. Assert both resets, set `bist_mode` to 1, and release the resets after at
    least 8 `reg_clk` cycles.
 #. Write `CTRL` with `BIST_RUN` set.
-#. Wait for `bist_done`. The run takes about 5,250 `clk` cycles from the
-   write's `reg_ack` (estimate), against a limit of 8,000.
+#. Wait for `bist_done`. The run takes 5,144 `clk` cycles from the write's
+   `reg_ack`, against a limit of 8,000, measured on the routed netlists of
+   the whole block (``runs/22_bist_netlist.rst``).
 #. Read `bist_fail`, and `BIST_RESULT` for the failing macro.
 #. Assert both resets, set `bist_mode` to 0, and release them. BIST destroys
    the memory contents, so this reset is needed before functional use.

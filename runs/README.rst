@@ -190,3 +190,30 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - 
      - 
      - 
+   * - 21_top_closure
+     - top
+     - layouts judged at global route; chosen one routed with no router marker
+     - +0.317 (ECO)
+     - 0
+     - +0.139 (ECO)
+     - 1 gcell edge short of tracks
+     - 0 router
+     - 722,469 cells, 770,133 macros
+   * - 22_bist_netlist
+     - both
+     - march test of all 16 macros on the routed netlists of the whole block
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release_1.0
+     - both
+     - clean-checkout make signoff: both levels SIGNOFF PASS, release runs pass, hand-off
+     - +0.389 engine, +0.486 top, +0.389 flat
+     - 0
+     - +0.070 engine, +0.031 top, +0.036 flat
+     - 1 gcell edge short of tracks
+     - 0 router, 0 DRC
+     - 722,469 cells, 770,133 macros
