@@ -193,6 +193,7 @@ What was not run
   and the budgets give every engine port group's margins.
 - No whole sign-off run of the layouts judged only at global route
   (``runs/21_top_closure.rst``).
-- The CI of a clean clone ran on ``67d8d90`` (``.ci/run``, 19 minutes 11
-  seconds, pass), not on the later commits, which change documents, run
-  records and the floorplan check.
+- The CI of a clean clone (``.ci/run``) passed on ``67d8d90`` in 19 minutes
+  11 seconds and on ``e1e6dc2``, which carries these records and the
+  floorplan check's channel item, in 16 minutes 51 seconds. The commits
+  after ``e1e6dc2`` change documents alone.
