@@ -10,7 +10,15 @@ open_stage 5_stitch
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 
 # PLACEMENT
-global_placement -timing_driven -density $place_density
+# Where the level asks for it, the placer judges crowding by routes under the global router's own layer
+# adjustments and swells the cells where those routes run over, so that logic makes room in the
+# channels that the long wires need.
+if {$place_routability} {
+  route_layers
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # RESET TREES
 # Timing-driven placement strings the reset nets into long chains of buffers, which then set the

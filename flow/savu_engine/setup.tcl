@@ -42,6 +42,8 @@ set scan_band 40.0
 
 # PLACEMENT
 set place_density 0.60
+# The engine's global route has no edge short when placed for wire length and timing alone.
+set place_routability 0
 set port_buffer sg13g2_buf_2
 # Inputs that functional mode holds by case analysis and another mode switches.
 set mode_inputs {bist_en}
@@ -64,6 +66,10 @@ set layer_rc {}
 # Share of each layer's tracks held back from the global router. Metal2 is crowded by the cells' pins
 # and slows the detailed router most, so it gets the largest share.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The global router's own limit on rounds, with its early end.
+set route_congestion_rounds 0
+# One round of repair at global route: the engine's detailed route lands within 0.16 ns of it.
+set route_repair_rounds 1
 set route_corners {slow_1p08V_125C fast_1p32V_m40C}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

@@ -61,6 +61,10 @@ set scan_band 60.0
 
 # PLACEMENT
 set place_density 0.60
+# The channels carry the spine's long wires. Placed for wire length alone, their logic left the first
+# global route with a gcell edge short of tracks at the south channel's mouth by u_engine2, so the placer
+# makes room where its routes run over (runs/23_route_gate.rst).
+set place_routability 1
 set port_buffer sg13g2_buf_2
 # Inputs that functional mode holds by case analysis and another mode switches: none at the top.
 set mode_inputs {}
@@ -88,6 +92,14 @@ set layer_rc {Metal5 6.84e-04 1.92e-04 TopMetal1 2.1e-05 1.39e-04}
 # Metal3 and Metal5 carry every east-west wire of the spine, which only its channels and the Metal5 over
 # the memories can take, so these keep less in reserve than in the engine.
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+# Rounds that the global router may spend removing overflow, where its own limit is 50 with an early end.
+# With 50, the first route of the layout in runs/21_top_closure.rst stopped at 1 edge short while its
+# overflow still fell; given 100, the same route reached none at round 52.
+set route_congestion_rounds 100
+# Rounds of repair at global route. After one, the re-routed estimate still missed by 0.39 ns on nets
+# that cross the spine round the track FIFO, and detailed routing landed 0.87 ns better than global route;
+# a second round met timing, and detailed routing then landed within 0.02 ns (runs/23_route_gate.rst).
+set route_repair_rounds 3
 set route_corners {slow_1p08V_125C fast_1p32V_m40C}
 set antenna_diode sg13g2_antennanp
 # The top's long wires came out of detailed routing with 336 antenna faults at a margin of 10.
