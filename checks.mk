@@ -90,3 +90,16 @@ flat-engine:
 
 flat:
 	scripts/flat_timing.sh savu_tf savu_engine
+
+# One session with no timed path across u_engine0's edge must stop at the boundary paths.
+.PHONY: flat-boundary-case
+
+flat-boundary-case:
+	rm -rf build/flat-case
+	if FLAT_SDC=tests/flat/boundary_false.sdc FLAT_RESULTS=build/flat-case FLAT_LEVEL=savu_tf FLAT_BLOCKS=savu_engine \
+	  scripts/flat_timing.sh --session func slow_1p08V_125C > build/flat-case.log 2>&1; then \
+	  echo "flat boundary case: the session passed with no path across u_engine0"; exit 1; \
+	fi
+	grep -m 1 "boundary: no setup path into u_engine0" build/flat-case/savu_tf/func/slow_1p08V_125C/session.log \
+	  || { tail -5 build/flat-case.log; echo "flat boundary case: no failure at the boundary paths"; exit 1; }
+	@echo "flat boundary case: fails as expected"

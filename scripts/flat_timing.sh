@@ -10,7 +10,7 @@ fi
 if [ "$1" = --session ]; then
   folder=${FLAT_RESULTS:-build/flat}/$FLAT_LEVEL/$2/$3
   mkdir -p $folder
-  rm -f $folder/summary.tsv
+  rm -f $folder/summary.tsv $folder/boundary.tsv
   FLAT_MODE=$2 FLAT_CORNER=$3 sta -no_splash -threads 1 -exit /dev/stdin > $folder/session.log 2>&1 <<'END'
 source scripts/flat_timing.tcl
 source scripts/clock_report.tcl
@@ -55,6 +55,24 @@ status=$?
   done
 } > $out/summary.tsv
 column -t $out/summary.tsv
+
+# The worst path across each block instance's edge, each way, in every session.
+if [ -n "$FLAT_BLOCKS" ]; then
+  {
+    printf 'level\tmode\tcorner\tinstance\tside\tcheck\tslack\tthrough\tstartpoint\tendpoint\n'
+    for mode in func bist shift; do
+      for corner in slow_1p08V_125C fast_1p32V_m40C; do
+        file=$out/$mode/$corner/boundary.tsv
+        if [ -s $file ]; then
+          cat $file
+        else
+          echo "FAIL: no boundary paths in $file"
+          status=1
+        fi
+      done
+    done
+  } > $out/boundary.tsv
+fi
 if [ $status -ne 0 ]; then
   echo "FAIL: flat timing of $FLAT_LEVEL, see $out/MODE/CORNER/session.log"
   exit 1

@@ -15,6 +15,8 @@ set corner [setting FLAT_CORNER slow_1p08V_125C]
 set blocks [setting FLAT_BLOCKS {}]
 set signoff_folder [setting FLAT_SIGNOFF build/signoff]
 set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 0]
+# The mode's constraints, or a file given in their place to show a check failing.
+set constraints [setting FLAT_SDC constraints/$level/$mode.sdc]
 set out [setting FLAT_RESULTS build/flat]/$level/$mode/$corner
 file mkdir $out
 
@@ -88,7 +90,7 @@ read_parasitics
 # behind the budgets takes in the blocks' registers too, so the top's ports are timed against a
 # reference that differs from its own sign-off's by the levels' difference in insertion delay.
 set clock_tree_built 1
-read_sdc [required constraints/$level/$mode.sdc]
+read_sdc [required $constraints]
 set_propagated_clock [get_clocks -filter "is_virtual == 0" *]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -135,6 +137,94 @@ report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 3 >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {cap slew fanout} -digits 3 >> $report
+
+# BOUNDARY PATHS
+# The worst path across each block instance's edge, into it and out of it. A path through a load pin
+# on the far side of a port's net has crossed the edge: for a block input the loads inside the
+# instance, for an output those outside it. Each load's slack comes from the timing update above, so
+# that only one path a direction and check is traced, instead of a search through every port.
+proc far_side_loads {instance} {
+  set into {}
+  set out_of {}
+  foreach port_pin [get_pins $instance/*] {
+    set direction [get_property $port_pin direction]
+    if {$direction ni {input output}} {
+      error "boundary: [get_full_name $port_pin] is $direction"
+    }
+    set net [get_nets -quiet -of_objects $port_pin]
+    if {$net eq ""} {
+      continue
+    }
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      # Pins of a clock tree carry the clock, not data, and no data path passes them.
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"
+          || [llength [get_property $pin clocks]]} {
+        continue
+      }
+      set inside [string match $instance/* [get_full_name $pin]]
+      if {$direction eq "input" && $inside} {
+        lappend into $pin
+      } elseif {$direction eq "output" && !$inside} {
+        lappend out_of $pin
+      }
+    }
+    $pins finish
+  }
+  list $into $out_of
+}
+
+# Loads in order of slack; the first that a path passes through is taken.
+proc loads_by_slack {pins property} {
+  set loads {}
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "INF" && $slack ne "-INF"} {
+      lappend loads [list $pin $slack]
+    }
+  }
+  lsort -real -index 1 $loads
+}
+
+set boundary_rows {}
+set boundary_report $out/boundary.rpt
+close [open $boundary_report w]
+foreach {instance block} $instances {
+  lassign [far_side_loads $instance] into out_of
+  if {![llength $into] || ![llength $out_of]} {
+    error "boundary: $instance has [llength $into] loads behind its inputs and [llength $out_of] behind its outputs"
+  }
+  foreach {side pins} [list into $into out_of $out_of] {
+    foreach {check property delay} {setup slack_max max hold slack_min min} {
+      set path {}
+      foreach load [loads_by_slack $pins $property] {
+        lassign $load pin slack
+        set path [lindex [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] 0]
+        if {$path ne ""} {
+          break
+        }
+      }
+      if {$path eq ""} {
+        error "boundary: no $check path $side $instance"
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set slack [format %.3f [get_property $path slack]]
+      lappend boundary_rows [list $instance $side $check $slack [get_full_name $pin] $start $end]
+      set file [open $boundary_report a]
+      puts $file "== $instance $side $check through [get_full_name $pin]"
+      close $file
+      report_checks -through $pin -path_delay $delay -format full_clock_expanded -fields {cap slew fanout} \
+        -digits 3 >> $boundary_report
+    }
+  }
+}
+set file [open $out/boundary.tsv w]
+foreach row $boundary_rows {
+  puts $file [join [concat [list $level $mode $corner] $row] \t]
+}
+close $file
 
 # SIGN-OFF FIGURES
 # A report older than the level's netlist belongs to an earlier layout and is left out.
