@@ -114,7 +114,7 @@ set eco_macro_buffer sg13g2_buf_4
 set eco_rounds 3
 
 # FILL
-set fill_input 11_eco
+set fill_input 11_eco_shift
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -129,3 +129,7 @@ set shift_max_delay_cells 40
 # The reset pin reaches every register through the pipelines' bypass in shift mode, on the longest wires
 # of the die, which the routed parasitics lengthen.
 set shift_setup_margin 0.5
+# Hold margin of the shift mode's repair on the routed wires. The flow's extraction reads fast hold below
+# sign-off's (+0.136 against +0.226 ns in the functional mode of the same layout), so a small margin
+# keeps the repair to the paths that sign-off can find short.
+set shift_eco_hold_margin 0.05
