@@ -45,6 +45,7 @@ step signoff-top signoff run signoff/savu_tf.toml -j 8 --record
 step signoff-top-bist signoff run signoff/savu_tf_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_bist.power
 step scan-top make scan-top
 step flat-timing scripts/flat_timing.sh savu_tf savu_engine
+step flat-boundary-case make flat-boundary-case
 step four-state make xcheck
 step probe-netlist make probe-netlist
 
