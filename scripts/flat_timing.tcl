@@ -257,3 +257,8 @@ report_checks -path_delay min -group_path_count 3 -format end
 if {$unannotated + $partial > $unannotated_limit} {
   error "$unannotated unannotated and $partial partially unannotated drivers, limit $unannotated_limit (see $out/annotation.rpt)"
 }
+
+# A miss across the hierarchy fails the session, as it would fail either level's sign-off.
+if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
+  error "flat timing misses in $mode at $corner: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns (see $report)"
+}
