@@ -162,6 +162,61 @@ the four engines between 3.375 and 3.571 ns. All 20,443 registers of both
 levels lie within 0.232 ns, and the 16 top SRAMs within 0.089 ns. `reg_clk`
 reaches its 469 registers within 0.026 ns.
 
+Main after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Main's layout (``runs/23_route_gate.rst``) differs from release 1.0 at the
+top. In its clean-checkout run of ``b018b49`` (``runs/24_clean_signoff.rst``)
+the flat run, whose sessions now also fail on a miss, gives, in ns:
+
+======  ======  ======  ========  =====  ======================================================  =================
+Mode    Corner  Setup   TNS       Hold   Worst setup path                                        Top's own sign-off
+======  ======  ======  ========  =====  ======================================================  =================
+func    slow    0.389   0         0.336  u_engine0/u_cand_store SRAM read to its rdata[10]       0.698 / 0.364
+func    fast    2.827   0         0.117  scan_in_eng0[0] to u_engine0/trk_last (SCD)             2.810 / 0.130
+bist    slow    0.389   0         0.336  as func                                                 0.698 / 0.364
+bist    fast    2.827   0         0.117  as func                                                 2.810 / 0.130
+shift   slow    -0.820  -587.469  0.336  rst_n to u_engine0/u_cand_store.port_wdata[27] (reset)  0.312 / 0.364
+shift   fast    4.053   0         0.117  rst_n to u_engine0/u_cand_store.port_wdata[27] (reset)  4.468 / 0.130
+======  ======  ======  ========  =====  ======================================================  =================
+
+In func and bist the worst setup and hold paths lie inside the engines, at
+the engine's own sign-off figures (0.389 and 0.117 ns). In shift mode at
+the slow corner the reset bound misses: `rst_n` reaches `u_engine0`'s pin
+through the top's reset wire in 6.13 ns and its registers 1.85 ns later,
+against 7.4 ns less 0.244 ns of recovery. The top's own run reads the
+engine's timing view, which times `rst_n` against the engine's clock, and
+so sees +0.358 ns at the pin. This item is open (``signoff/pending``,
+``flat_shift_reset``); the chip's test program should not rely on the
+shift-mode reset reaching `u_engine0` within 7.4 ns at the slow corner
+until it is closed.
+
+Paths across an engine's edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each session also traces the worst path into and out of every engine, for
+setup and hold (``build/flat/savu_tf/boundary.tsv``, paths in each
+session's ``boundary.rpt``). Worst over the four engines, in ns:
+
+======  ====================================  ======  ====================================  ======  ==========  ===========
+Mode    Into an engine, setup at slow         Slack   Out of an engine, setup at slow       Slack   Hold into   Hold out of
+======  ====================================  ======  ====================================  ======  ==========  ===========
+func    scan_in_eng0[0] to u_engine0 (SCD)    0.835   u_engine1 bucket queue to scan_out    0.829   0.210       0.262
+bist    as func                               0.835   as func                               0.829   0.210       0.262
+shift   rst_n to u_engine0 (RESET_B)          -0.820  u_engine1 bucket queue to scan_out    20.386  0.210       0.262
+======  ====================================  ======  ====================================  ======  ==========  ===========
+
+Hold is at the fast corner: into `u_engine1` on `bist_en` and out of it on
+`trk_empty`, in every mode. In func and bist the engines' scan
+feed-throughs, timed as data, are the tightest crossings.
+
+Clock skew and insertion across the hierarchy come from the same sessions
+(slow corner, func). `clk` reaches the 6,311 top registers 3.410 to
+3.586 ns after its pin and each engine's 3,533 registers within 0.149 ns,
+the four engines between 3.352 and 3.534 ns. All 20,443 registers of both
+levels lie within 0.234 ns, and the 16 top SRAMs within 0.110 ns. `reg_clk`
+reaches its 469 registers within 0.019 ns.
+
 Budgets
 -------
 

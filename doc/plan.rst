@@ -440,6 +440,16 @@ pins face their own channel and the strip beside their engine, never a
 memory. The reasons and the global routes that chose these shares are in
 ``runs/21_top_closure.rst``.
 
+The channels carry every east-west wire of the spine, so the top is placed
+for routes as well as for wire length and timing: the placer judges
+crowding by routes under the global router's layer adjustments and makes
+room where they run over. Nets that join the two channels round a memory
+pair detour further once routed than placement foresees, so the repair at
+global route runs again on the re-routed estimate while setup misses, and
+the shift mode's hold, whose crossings between the domains move as the
+trees are routed, is repaired once more on the routed wires. The runs are
+in ``runs/23_route_gate.rst``.
+
 Engines and bays
 ~~~~~~~~~~~~~~~~
 

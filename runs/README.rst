@@ -217,3 +217,21 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - 1 gcell edge short of tracks
      - 0 router, 0 DRC
      - 722,469 cells, 770,133 macros
+   * - 23_route_gate
+     - top
+     - layouts judged at global route; chosen one to GDS: first global route with no edge short, detailed route within 0.02 ns of global route, shift-mode hold repaired on the routed wires
+     - +0.695 (ECO)
+     - 0
+     - +0.136 (ECO)
+     - none short of tracks
+     - 0 router
+     - 731,820 cells, 770,133 macros
+   * - 24_clean_signoff
+     - both
+     - clean-checkout make signoff of b018b49: both levels SIGNOFF PASS; flat timing misses in shift at slow
+     - +0.389 engine, +0.312 top (+0.698 func), -0.820 flat (shift)
+     - -587.469 flat (shift)
+     - +0.070 engine, +0.130 top, +0.117 flat
+     - none short of tracks
+     - 0 router, 0 DRC
+     - 731,820 cells, 770,133 macros
