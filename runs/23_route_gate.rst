@@ -189,4 +189,4 @@ route has no edge short and its detailed route lands within 0.16 ns.
    :width: 700
 
 Not run on these layouts: whole sign-off runs of the trials. The sign-off of
-the chosen layout is in ``runs/release_1.1.rst``.
+the chosen layout is in ``runs/24_clean_signoff.rst``.
