@@ -111,10 +111,11 @@ $(eval $(call stage_rules,savu_tf,10_route,flow/detail_route.tcl,$(TOP)/9_antenn
 # The router's marker count is read from the stage's report, and the sign-off routing check judges
 # the routed top.
 $(eval $(call stage_rules,savu_tf,11_eco,flow/savu_tf/eco.tcl,$(TOP)/10_route.odb,placement power_grid routed antennas clocked timed))
-# The shift mode's hold, repaired on the routed wires in a session of its own under the shift constraints,
-# which ends without the unconstrained-endpoint check for the reason given at the clock stage.
+# The engines' reset budget and the shift mode's hold, repaired on the routed wires in a session of its
+# own under the shift constraints, which ends without the unconstrained-endpoint check for the reason
+# given at the clock stage.
 $(TOP)/11_eco_shift.stamp: $(TOP)/11_eco.odb flow/savu_tf/eco_shift.tcl $(FLOW_LIB) flow/savu_tf/setup.tcl \
-  constraints/savu_tf/shift.sdc constraints/margins.tcl FORCE
+  constraints/savu_tf/shift.sdc constraints/savu_tf/shift_engine_reset.sdc constraints/margins.tcl FORCE
 	$(call stamp)
 
 $(TOP)/11_eco_shift.odb: $(TOP)/11_eco_shift.stamp

@@ -133,3 +133,5 @@ set shift_setup_margin 0.5
 # sign-off's (+0.136 against +0.226 ns in the functional mode of the same layout), so a small margin
 # keeps the repair to the paths that sign-off can find short.
 set shift_eco_hold_margin 0.05
+# Setup margin of the same session's repair, in which only the reset paths come near their bounds.
+set shift_eco_setup_margin 0.1
