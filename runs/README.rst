@@ -235,3 +235,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none short of tracks
      - 0 router, 0 DRC
      - 731,820 cells, 770,133 macros
+   * - 25_shift_reset
+     - both
+     - engines' reset budget in shift mode, reset net rebuilt on the routed wires; clean-checkout make signoff of e1d6cb0: both levels SIGNOFF PASS, release runs pass, flat timing passes in every mode (release 1.1)
+     - +0.389 engine, +0.706 top, +0.324 flat (shift)
+     - 0
+     - +0.070 engine, +0.130 top, +0.117 flat
+     - none short of tracks
+     - 0 router, 0 DRC
+     - 734,155 cells, 770,133 macros

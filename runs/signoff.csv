@@ -19,7 +19,7 @@ savu_tf,bench_bist_cycles,5144
 savu_tf,bench_cycles_per_bucket,6.98
 savu_tf,bench_engine_bucket_cycles,81
 savu_tf,bench_full_cycles_per_bucket,20.71
-savu_tf,cell_area_um2,731820
+savu_tf,cell_area_um2,734155
 savu_tf,core_area_um2,8.42547e+06
 savu_tf,die_area_um2,8.54441e+06
 savu_tf,excepted_endpoints,11266
@@ -27,8 +27,8 @@ savu_tf,exceptions,23
 savu_tf,hold_slack_ns,0.1299
 savu_tf,max_delays_ns,7.4
 savu_tf,period_ns,7.407
-savu_tf,power_mw,148.735
-savu_tf,setup_slack_ns,0.312385
+savu_tf,power_mw,148.741
+savu_tf,setup_slack_ns,0.706099
 savu_tf,synth_cells,26855
 savu_tf,timed_endpoints,59571
-savu_tf,wire_length_um,4.77419e+06
+savu_tf,wire_length_um,4.77593e+06
