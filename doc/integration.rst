@@ -9,8 +9,8 @@ for the chip's process and temperature monitor. The ports and registers are
 specified in the Savu-TF interface, and the floorplan and budgets are
 derived in the Savu-TF plan.
 
-Figures below come from the clean-checkout run of release 1.0
-(``runs/release_1.0.rst``), unless a section names another run.
+Figures below come from the clean-checkout run of release 1.1
+(``runs/25_shift_reset.rst``), unless a section names another run.
 
 Views
 -----
@@ -53,8 +53,8 @@ written constraints again before it gathers them (see below).
      - engine, top
      - the flow's own extraction with the kit's nominal rules, capacitance
        scaled by 1.12 at the slow corner and 0.88 at the fast one
-     - both built; reads 42 ps less setup slack at the top's slow corner
-       than the sign-off extraction
+     - both built; read 42 ps less setup slack at the top's slow corner
+       than the sign-off extraction in release 1.0 (not measured again)
    * - SDC
      - engine, top
      - one a mode (`func`, `bist`, `shift`), written by the timer after it
@@ -80,7 +80,7 @@ figures. ``make handoff`` fails if setup or hold differs by more than 10 ps
 at the slow or fast corner. The sign-off extraction is used because the
 flow's own SPEF does not reproduce the sign-off figures (0.292 against
 0.334 ns setup at the top). These are the differences in ps
-in the release run (``runs/release_1.0.rst``; the method is in
+in the release 1.1 run (``runs/25_shift_reset.rst``; the method is in
 ``runs/20_handoff.rst``):
 
 .. list-table::
@@ -113,15 +113,15 @@ in the release run (``runs/release_1.0.rst``; the method is in
    * - top
      - func, bist
      - 0.0
-     - −6.5
+     - +7.7
      - 0.0
      - 0.0
    * - top
      - shift
      - 0.0
      - 0.0
-     - −6.3
-     - −5.4
+     - 0.0
+     - 0.0
 
 The written files choose one reference register over all three corners,
 where the sign-off run chooses one at each corner alone. Port paths at the
@@ -162,34 +162,38 @@ the four engines between 3.375 and 3.571 ns. All 20,443 registers of both
 levels lie within 0.232 ns, and the 16 top SRAMs within 0.089 ns. `reg_clk`
 reaches its 469 registers within 0.026 ns.
 
-Main after release 1.0
-~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1
+~~~~~~~~~~~
 
-Main's layout (``runs/23_route_gate.rst``) differs from release 1.0 at the
-top. In its clean-checkout run of ``b018b49`` (``runs/24_clean_signoff.rst``)
-the flat run, whose sessions now also fail on a miss, gives, in ns:
+Release 1.1 differs from release 1.0 at the top (``runs/23_route_gate.rst``
+and ``runs/25_shift_reset.rst``). In its clean-checkout run of ``e1d6cb0``
+the flat run gives, in ns:
 
-======  ======  ======  ========  =====  ======================================================  =================
-Mode    Corner  Setup   TNS       Hold   Worst setup path                                        Top's own sign-off
-======  ======  ======  ========  =====  ======================================================  =================
-func    slow    0.389   0         0.336  u_engine0/u_cand_store SRAM read to its rdata[10]       0.698 / 0.364
-func    fast    2.827   0         0.117  scan_in_eng0[0] to u_engine0/trk_last (SCD)             2.810 / 0.130
-bist    slow    0.389   0         0.336  as func                                                 0.698 / 0.364
-bist    fast    2.827   0         0.117  as func                                                 2.810 / 0.130
-shift   slow    -0.820  -587.469  0.336  rst_n to u_engine0/u_cand_store.port_wdata[27] (reset)  0.312 / 0.364
-shift   fast    4.053   0         0.117  rst_n to u_engine0/u_cand_store.port_wdata[27] (reset)  4.468 / 0.130
-======  ======  ======  ========  =====  ======================================================  =================
+======  ======  =====  ===  =====  ======================================================  =================
+Mode    Corner  Setup  TNS  Hold   Worst setup path                                        Top's own sign-off
+======  ======  =====  ===  =====  ======================================================  =================
+func    slow    0.389  0    0.336  u_engine0/u_cand_store SRAM read to its rdata[10]       0.706 / 0.364
+func    fast    2.825  0    0.117  scan_in_eng0[0] to u_engine0/trk_last (SCD)             2.809 / 0.130
+bist    slow    0.389  0    0.336  as func                                                 0.706 / 0.364
+bist    fast    2.825  0    0.117  as func                                                 2.809 / 0.130
+shift   slow    0.324  0    0.336  rst_n to u_engine0/u_cand_store.port_wdata[27] (reset)  0.942 / 0.364
+shift   fast    4.328  0    0.117  rst_n to u_engine0/u_cand_store.port_wdata[27] (reset)  4.538 / 0.130
+======  ======  =====  ===  =====  ======================================================  =================
 
 In func and bist the worst setup and hold paths lie inside the engines, at
-the engine's own sign-off figures (0.389 and 0.117 ns). In shift mode at
-the slow corner the reset bound misses: `rst_n` reaches `u_engine0`'s pin
-through the top's reset wire in 6.13 ns and its registers 1.85 ns later,
-against 7.4 ns less 0.244 ns of recovery. The top's own run reads the
-engine's timing view, which times `rst_n` against the engine's clock, and
-so sees +0.358 ns at the pin. This item is open (``signoff/pending``,
-``flat_shift_reset``); the chip's test program should not rely on the
-shift-mode reset reaching `u_engine0` within 7.4 ns at the slow corner
-until it is closed.
+the engine's own sign-off figures (0.389 and 0.117 ns). In shift mode
+`rst_n` reaches every register through the reset bypass under the 7.4 ns
+bound. The engine's timing view times its `rst_n` pin against the engine's
+clock, so a level that reads the view does not see the engine's reset tree
+(1.77 ns at slow, and 0.244 ns of recovery) behind the pin. The top
+therefore budgets its own part to the engines' pins
+(``constraints/savu_tf/shift_engine_reset.sdc``): it reaches `u_engine0`
+in 5.06 ns, and flat timing meets the bound by 0.324 ns. A chip that
+drives an engine's `rst_n` in shift mode some other way must leave the
+engine the same 2.1 ns at the slow corner, which the view does not state.
+In release 1.0 the same session met the bound by 1.053 ns without the
+budget; the layout of ``runs/23_route_gate.rst`` missed it by 0.820 ns
+before the budget (``runs/24_clean_signoff.rst``).
 
 Paths across an engine's edge
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -201,9 +205,9 @@ session's ``boundary.rpt``). Worst over the four engines, in ns:
 ======  ====================================  ======  ====================================  ======  ==========  ===========
 Mode    Into an engine, setup at slow         Slack   Out of an engine, setup at slow       Slack   Hold into   Hold out of
 ======  ====================================  ======  ====================================  ======  ==========  ===========
-func    scan_in_eng0[0] to u_engine0 (SCD)    0.835   u_engine1 bucket queue to scan_out    0.829   0.210       0.262
-bist    as func                               0.835   as func                               0.829   0.210       0.262
-shift   rst_n to u_engine0 (RESET_B)          -0.820  u_engine1 bucket queue to scan_out    20.386  0.210       0.262
+func    scan_in_eng0[0] to u_engine0 (SCD)    0.833   u_engine1 bucket queue to scan_out    0.829   0.210       0.262
+bist    as func                               0.833   as func                               0.829   0.210       0.262
+shift   rst_n to u_engine0 (RESET_B)          0.324   u_engine1 bucket queue to scan_out    20.386  0.210       0.262
 ======  ====================================  ======  ====================================  ======  ==========  ===========
 
 Hold is at the fast corner: into `u_engine1` on `bist_en` and out of it on
@@ -237,13 +241,13 @@ side of these paths.
 ``make budgets-engine`` measures on the routed top what it gives each
 engine port group, at the slow corner for setup and the fast corner for
 hold, with the flow's own extraction. The figures below come from
-the release run of ``runs/release_1.0.rst`` (the method is in
+the release 1.1 run of ``runs/25_shift_reset.rst`` (the method is in
 ``runs/20_handoff.rst``). Each figure is the worst of the four
 engines, and ``build/savu_engine/budgets/MODE.txt`` names the engine,
 the clock arrival at the engine's `clk` pin, the cells that drive each
 input and the largest load on each output. In functional mode `clk`
-reaches the engine pins 2.110 to 2.398 ns after the top's pin at the slow
-corner and 0.836 to 0.938 ns at the fast one. The engine's own tree adds
+reaches the engine pins 2.094 to 2.335 ns after the top's pin at the slow
+corner and 0.821 to 0.918 ns at the fast one. The engine's own tree adds
 1.214 ns (slow) and 0.487 ns (fast) to its mean register.
 
 The table compares the functional mode with the split, counting both sides
@@ -252,7 +256,7 @@ delay that the top's wiring and repeaters take outside the engine, against
 the 4.444 ns it may take. The engine's margin is its own worst slack on the
 group with the 4.444 ns budget. The two margins come from the worst bit of
 each side and need not belong to one path. `bist` mode gives the same
-figures, except that `bist_en` is timed inside the engine there (0.881 ns
+figures, except that `bist_en` is timed inside the engine there (0.883 ns
 used, engine margin 2.065 ns). `scan_en` and `test_mode` are held by case analysis and have no
 budget.
 
@@ -267,74 +271,77 @@ budget.
      - Hold, top / engine, ns
    * - `bkt_data`, `bkt_valid`, `bkt_first`
      - in
-     - 2.180
-     - 2.264
+     - 1.820
+     - 2.624
      - 1.568
-     - 0.052 / 0.140
+     - 0.069 / 0.140
    * - `bkt_credit`
      - out
-     - 0.959
-     - 3.485
+     - 0.982
+     - 3.462
      - 1.813
-     - 0.184 / 0.187
+     - 0.110 / 0.187
    * - `cfg_frac`, `cfg_win`
      - in
-     - 1.296
-     - 3.148
+     - 1.218
+     - 3.226
      - 1.765
-     - 0.070 / 0.126
+     - 0.066 / 0.126
    * - `trk_credit`
      - in
-     - 0.968
-     - 3.476
+     - 1.111
+     - 3.333
      - 1.701
-     - 0.064 / 0.158
+     - 0.093 / 0.158
    * - `trk_data`, `trk_valid`, `trk_last`, `trk_empty`
      - out
-     - 1.506
-     - 2.938
+     - 1.387
+     - 3.057
      - 1.392
-     - 0.067 / 0.178
+     - 0.076 / 0.178
    * - `bist_addr`, `bist_cmd`, `bist_en`
      - in
-     - 0.965
-     - 3.479
+     - 1.063
+     - 3.381
      - 1.367
-     - 0.063 / 0.143
+     - 0.084 / 0.143
    * - `bist_fail`
      - out
-     - 3.970
-     - 0.474
+     - 3.715
+     - 0.729
      - 1.551
-     - 0.225 / 0.203
+     - 0.205 / 0.203
    * - `rst_n`
      - in
-     - 2.129
-     - 2.315
+     - 1.840
+     - 2.604
      - 0.645
-     - 0.236 / 0.236
+     - 0.217 / 0.236
    * - `scan_in`
      - in
-     - 4.800
-     - −0.356
+     - 4.865
+     - −0.421
      - 1.548
-     - 0.111 / 0.144
+     - 0.135 / 0.144
    * - `scan_out`
      - out
-     - 5.246
-     - −0.802
+     - 5.269
+     - −0.825
      - 0.434
-     - 0.269 / 0.183
+     - 0.212 / 0.183
 
 The scan ports run straight from the top's test pins to the engines with no
 repeater register, so their top side takes the 2.963 ns test budget outside
-the block as well and exceeds the split by 0.356 ns (`scan_in`) and 0.802 ns
-(`scan_out`). In shift mode they exceed the engine's 16 ns by 1.8 and 2.3 ns.
+the block as well and exceeds the split by 0.421 ns (`scan_in`) and 0.825 ns
+(`scan_out`). In shift mode they exceed the engine's 16 ns by 1.9 and 2.3 ns.
 The engine's own side covers this (0.434 ns of engine margin on `scan_out`,
 21.5 ns in shift mode), but an engine change that spends its scan margin
 would not be caught by the engine's constraints. `bist_fail` leaves the top
-0.474 ns of its share, and the hold margin of `bkt_data` outside the engine
-is 52 ps.
+0.729 ns of its share, and the least hold margin outside the engine is 66 ps
+(`cfg_frac`, `cfg_win`). In shift mode `rst_n` is bounded, not timed against
+`scan_clk`, so the budget files give it no figure; its budget is the
+top's 5.08 ns to the engines' pins (see "Release 1.1" under "Flat
+timing"), which leaves the engine 2.1 ns at the slow corner.
 
 Clocks
 ------
@@ -348,10 +355,10 @@ The top's clock tree drives the engines' `clk` pins. The engine's timing
 view gives the insertion delay inside the engine, and the top's tree gives
 each engine clock pin the correspondingly earlier arrival, so that the
 registers of both levels see one clock. The chip sees only the top's clock
-pins. In the flat timing run of release 1.0 (slow corner, extracted wires),
-`clk` reaches the top's registers 3.377 to 3.607 ns after its pin and the
-engines' registers 3.375 to 3.571 ns after it, a spread of 0.232 ns over all
-20,443 registers; `reg_clk` reaches its 469 registers 0.898 to 0.924 ns
+pins. In the flat timing run of release 1.1 (slow corner, extracted wires),
+`clk` reaches the top's registers 3.410 to 3.586 ns after its pin and the
+engines' registers 3.352 to 3.534 ns after it, a spread of 0.234 ns over all
+20,443 registers; `reg_clk` reaches its 469 registers 1.112 to 1.132 ns
 after its pin.
 
 Test access
@@ -456,8 +463,8 @@ checked in functional mode and in BIST mode, where all 16 macros run at once
 and draw more current than in functional use. The chip's feed should be sized
 for BIST mode. Inside an engine the sign-off run measured 0.064% on VDD and
 0.070% on VSS in functional mode, and 0.061% and 0.066% in BIST mode. In the top the
-sign-off run measured 0.319% on VDD and 0.350% on VSS in functional mode,
-and its BIST variant 0.331% on both.
+sign-off run measured 0.314% on VDD and 0.337% on VSS in functional mode,
+and its BIST variant 0.322% and 0.348%.
 
 Keep-out
 --------

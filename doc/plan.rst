@@ -310,6 +310,17 @@ the logic behind it is still in reset. In test mode every reset pipeline and
 synchronizer passes its reset pin straight through, because its flops are
 scan flops and would otherwise reset the logic while the chains shift.
 
+In shift mode `rst_n` thus reaches every register of both levels from its
+pin, under the 7.4 ns bound of the reset paths. The engine's timing view
+times its `rst_n` pin against the engine's clock, as in func, where the
+top's reset pipeline drives it, so the top's run does not see the engine's
+reset tree behind the pin. The top's part is therefore budgeted at 5.08 ns
+to each engine's pin (``constraints/savu_tf/shift_engine_reset.sdc``; the
+engine's tree and recovery took 2.09 ns at the slow corner), the top's
+shift-mode repair on the routed wires rebuilds the reset pin's net under
+that budget, and flat timing judges the whole path
+(``runs/25_shift_reset.rst``).
+
 The image and toggle registers of the register domain, the load enable and
 toggle of the main domain's status snapshot, and the logic that feeds them,
 take a reset that is
@@ -448,7 +459,9 @@ pair detour further once routed than placement foresees, so the repair at
 global route runs again on the re-routed estimate while setup misses, and
 the shift mode's hold, whose crossings between the domains move as the
 trees are routed, is repaired once more on the routed wires. The runs are
-in ``runs/23_route_gate.rst``.
+in ``runs/23_route_gate.rst``. The same session on the routed wires
+rebuilds the reset pin's net to the engines under their shift-mode budget
+(see "Resets").
 
 Engines and bays
 ~~~~~~~~~~~~~~~~
