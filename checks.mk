@@ -1,12 +1,13 @@
 # FUNCTION
-# The bench, mutants and coverage of each level; signoff/pending lists what is still open.
+# The bench, mutants and coverage of each level; signoff/pending lists what is still open. The mutant
+# runs take most of CI's time (13 and 8 minutes at four jobs), so each runs eight jobs at a time.
 .PHONY: function-top function-engine xcheck
 
 function-top:
-	signoff run signoff/savu_tf.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/savu_tf.function
+	signoff run signoff/savu_tf.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/savu_tf.function
 
 function-engine:
-	signoff run signoff/savu_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/savu_engine.function
+	signoff run signoff/savu_engine.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/savu_engine.function
 
 # No control output may be unknown after reset, in a four-state run.
 xcheck:
