@@ -172,6 +172,97 @@ netlists and layouts are planned where the row says so.
        every engine
      - RTL pass
 
+
+Release 1.2: counter clear
+--------------------------
+
+The counter clear of release 1.2 changes the architecture, so its plan got
+the same review before any design work: the requirements, the released
+interface, plan and RTL of the register port, the configuration image and
+the counters were worked through at their limits, errors, mode changes and
+the sign-off rules. C1 is the change itself, and E1 to E5 are the findings.
+Each is fixed in the Savu-TF interface, section "Counter clear (release
+1.2)", and the Savu-TF plan, section of the same name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The counters clear only on `rst_n`, so a count over an interval, or a
+       check that a fault has stopped, needs a reset of the main domain that
+       loses the hits and records in flight and restarts every engine.
+     - medium
+     - `CLEAR` (0x06) requests a clear of the 18 counters, made as an ECO on
+       the routed top of release 1.1.
+     - the patched bench's clear cases in `test=edges`, `config`, `resets`
+       and `bist`; the ECO configuration's whole sign-off run
+     - open
+   * - E1
+     - A clear carried in the configuration image is lost. The image is sent
+       only when it changes and a write during a transfer is carried only as
+       its final value, so a request written twice sends nothing, and a
+       self-clearing bit set again before its return to 0 was sent gives no
+       change. A `CTRL` write also rewrites `BIST_RUN`.
+     - high
+     - The clear has its own four-phase request outside the image. A
+       request written while one waits to be sent merges into it, and one
+       written after that gets a clear of its own.
+     - bench: a request written twice, one during an image transfer, one
+       while another is pending, a clear during BIST that starts no BIST run
+     - open
+   * - E2
+     - A reset of one domain alone clears the counters unasked. With a toggle
+       handshake, `reg_rst_n` alone returns the request toggle to 0 after a
+       completed clear, and the main side sees a change and clears all 18
+       counters.
+     - high
+     - Four-phase handshake: `reg_rst_n` returns the request to idle, and the
+       main side drops its acknowledge without a clear. After `rst_n` the
+       main side acknowledges the level that it finds without a clear.
+     - bench: each reset alone while a request is pending, and `reg_rst_n`
+       alone after a completed clear, at the minimum reset length
+     - open
+   * - E3
+     - A clear timed in internal cycles cannot be tested at the ports, and a
+       done flag that crosses apart from the snapshot can arrive with a
+       snapshot taken before the clear.
+     - high
+     - The interface states a window of 24 `reg_clk` cycles after the
+       request's `reg_ack`, with one common cut for all 18 counters. The
+       acknowledge returns inside the status snapshot, and `CLEAR_BUSY`
+       falls only once it has arrived. The cycle priority of a clear over an
+       event is an assertion in the patched RTL.
+     - bench: events on every link around the window, a counter read in the
+       access right after `CLEAR_BUSY` reads 0; the assertion
+     - open
+   * - E4
+     - The ECO cannot keep every start cell in place if it starts from the
+       filled database, or if its repair legalizes the whole design and
+       resizes cells.
+     - high
+     - The ECO starts from the routed top before fill and fills again after.
+       Every start cell is locked before any placement and kept out of the
+       repairs, and the stage fails itself if a start cell moved or was
+       removed.
+     - the ECO configuration's `frozen` check and its goals of no cell moved
+       or removed; the stage's own count
+     - open
+   * - E5
+     - An ECO configuration under its own name might carry targets that no
+       lock holds.
+     - low
+     - The ECO configuration includes the locked `savu_tf` limits unchanged,
+       and its own targets are goals on the `frozen` figures.
+     - the ECO configuration's lock and goals checks
+     - open
+
 The first review also noted that the macros' input hold times reach about
 1 ns at the slow corner. This is not a fault of the plan. Area for hold delay
 is left beside the macro pins, as described in the Savu-TF plan, section

@@ -386,6 +386,11 @@ Writes to read-only registers are ignored.
      - RO
      - 0
      - 15:0 fail flag per macro
+   * - 0x06
+     - `CLEAR`
+     - WO, RO
+     - 0
+     - release 1.2 only: write 0 `CLEAR_REQUEST`, read 0 `CLEAR_BUSY`
    * - 0x08 + k
      - `DROP<k>`
      - RO
@@ -402,14 +407,72 @@ Writes to read-only registers are ignored.
      - 0
      - 15:0 bad markers on link k
 
-The counters count in the main domain, saturate at 0xFFFF and clear only on
-`rst_n`. `STATUS`, `BIST_RESULT` and the counters are a snapshot of the main
+The counters count in the main domain, saturate at 0xFFFF and clear on
+`rst_n`. In release 1.1 they clear only then; release 1.2 adds the clear
+request of `CLEAR`, described below. `STATUS`, `BIST_RESULT` and the counters are a snapshot of the main
 domain that is renewed at least once every 16 `reg_clk` cycles. The register
 bits 31:8 of `WIN` and 31:1 of `CTRL` read 0.
 
 The macro numbers in `BIST_RESULT` are: 0 to 5 the bin memories of planes 0
 to 5, 6 and 7 the low and high halves of the track FIFO, and 8 + 2k and 9 + 2k
 the bucket queue and the candidate store of engine k.
+
+Counter clear (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lets software clear the 18 counters `DROP<k>`, `OVERFLOW<k>` and
+`LINKERR<k>` without a reset. A write to `CLEAR` with bit 0 set is a clear
+request. A write with bit 0 clear does nothing, and the other bits are
+ignored. A request clears the 18 counters and nothing else: hits, buckets,
+records, the configuration image, `STATUS`, `BIST_RESULT` and the BIST state
+are not changed, and no BIST run starts. The request does not travel in the
+configuration image.
+
+An event is a word that a counter counts: a dropped word, a hit beyond
+`SLOTS` or a bad marker. It is dated by the `clk` edge of its transfer on the
+hit link. A word that waits in a stalled link's input registers is dated by
+the edge at which the link raises `hit<k>_ready` again. For each request there
+is one `clk` edge C, after the `reg_clk` edge that raises the request's
+`reg_ack` and at most 24 `reg_clk` cycles after it, at which all 18 counters
+are cut together: every event dated at or before C is cleared, and every
+event dated after C is counted. A counter that saturated before C counts
+again from 0.
+
+No request is lost, whatever the timing of the writes. A request written while
+an earlier one still waits to be sent to the main domain merges into it, and
+the one clear that serves both cuts after the later write's `reg_ack`. A
+request written after the earlier one was sent gets a clear of its own, after
+the earlier one's. Either way the cut that serves a request lies within that
+request's own window.
+
+`CLEAR_BUSY` reads 1 in every read acknowledged after the write's `reg_ack`
+until the clear has been carried out and a snapshot taken after the cut has
+reached the register domain. It falls at most 32 `reg_clk` cycles after the
+write's `reg_ack`. Once a read of `CLEAR` returns `CLEAR_BUSY` = 0, every
+later read of a counter returns a count from after the cut, up to the next
+request. A counter read while `CLEAR_BUSY` is 1 can return the count from
+before or from after the cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - `rst_n` low while a request is pending, or a request written while
+       `rst_n` is low
+     - The reset clears the counters and serves the request. `CLEAR_BUSY`
+       falls at most 32 `reg_clk` cycles after `rst_n` is released, and no
+       further clear follows.
+   * - `reg_rst_n` low while a request is pending
+     - The request is either carried out, with its cut inside its window, or
+       dropped. `CLEAR_BUSY` reads 0 after the release.
+   * - `reg_rst_n` low with no request pending, also after a completed clear
+     - The counters are not changed. `reg_rst_n` alone never clears them.
+   * - request in BIST mode
+     - The counters clear as in functional mode. BIST runs on unchanged, and
+       `bist_done`, `bist_fail`, `STATUS` and `BIST_RESULT` keep their values.
+   * - request in test mode with `scan_en` low
+     - As in functional mode, with `scan_clk` as both clocks.
 
 Configuration image
 ~~~~~~~~~~~~~~~~~~~

@@ -397,6 +397,76 @@ which leaves room within 6,400 (estimate). At `SLOTS` = 6 the engine holds
 767 flops, and the ninth holds the `reg_clk` domain. The scan ports exist in the RTL with their
 outputs tied low, so that RTL, LEF and netlist agree.
 
+Counter clear (release 1.2)
+---------------------------
+
+Release 1.2 adds the counter clear of the Savu-TF interface, section
+"Counter clear (release 1.2)". It is made as an ECO on the routed top of
+release 1.1, whose RTL, bench, constraints and flow stay as they are, so
+that make still rebuilds release 1.1. The RTL and bench changes are patches
+in ``eco/``, which make applies to a copy in ``build/eco``, and the layout
+change is a stage of its own on the routed top before its fill. The engine
+does not change.
+
+The new logic sits beside the logic that it extends:
+
+- `reg_port` decodes a write of `CLEAR` with bit 0 set into a one-cycle
+  request, and reads `CLEAR_BUSY` at address 0x06.
+- `cfg_sync` holds the handshake. On the register side a pending flag takes
+  the request, and a request flag carries it to the main domain. A write
+  while the flag is pending merges into it. On the main side the request
+  passes a `sync_2ff` without reset, and the acknowledge flop follows it.
+  The clear is the cycle in which the synchronized request is high and the
+  acknowledge still low.
+- The acknowledge returns to the register domain inside the status
+  snapshot, as one more bit loaded and captured with it. A snapshot that
+  shows the acknowledge therefore also holds the cleared counters, and
+  `CLEAR_BUSY` (pending or request) falls only once such a snapshot has
+  arrived.
+- `bucket_sorter` gives the clear priority over the event registered in its
+  cycle, on all 18 counters alike. An assertion in the patched RTL checks
+  that every counter reads 0 in the cycle after a clear.
+
+The handshake is four-phase, so a reset of either side returns it to idle.
+`reg_rst_n` clears the pending and request flags, and the main side then
+drops its acknowledge without a clear. The request rises again only once a
+snapshot shows the acknowledge low, and the snapshot captured first after
+`reg_rst_n`, which may be older than the reset, is captured before the
+first access can be acknowledged. After `rst_n` the main side takes the level
+that it finds in the first cycle after its reset as acknowledged, without a
+clear, because the reset has just cleared the counters. This reuses the
+image's armed flag.
+
+The window of the interface is derived from the snapshot's round trip. A
+snapshot is loaded while its handshake is idle, and a load is captured in the
+register domain three `reg_clk` edges later, so a value of the main domain
+reaches the register domain at most about 6.5 `reg_clk` cycles after it was
+set (three edges to capture, three `reg_clk` edges and three `clk` edges
+for the previous transfer to finish). A request sent at once is cleared
+within one `reg_clk` cycle of its `reg_ack`. A request that waits behind
+one just sent waits for that one's acknowledge to arrive (7 cycles), its
+request to fall (1), the acknowledge to fall and arrive (7) and its own
+send (1), and is then cleared within one more cycle, about 18 cycles in all.
+The interface states 24 cycles for the cut and 32 for `CLEAR_BUSY`, which
+adds the 7 cycles of the acknowledge's return. The bench measures both.
+
+Every event reaches its counter through the hit port's output register, the
+sorter's take and the event register, the same depth on every link, so the
+counters' common cut is one common edge at the ports. A clear acts at least
+two `clk` edges after the request flag rises, which is one `reg_clk` cycle
+after the edge that raised `reg_ack`, so every event transferred before that
+edge is counted before the cut.
+
+The ECO adds seven scan flops: three in the register domain and four in the
+main domain. Each joins the scan chain of a neighbouring flop of its own
+domain in `cfg_sync` (chains of 788 and 469 flops, which stay under 800) and
+a leaf of its own domain's clock tree that drives fewer than the library's
+eight loads. Every counter flop gets an AND gate in front of its data pin
+with the clear, active low, as its other input, and the clear is buffered to
+the 288 gates by the stage's own repair. The counters and `cfg_sync` lie
+together in the southeast of the die, beside the register port's pins, so
+the new logic is local.
+
 Floorplan
 ---------
 
