@@ -330,3 +330,4 @@ clean-top:
 
 # Own checks, after the level folders are named
 include checks.mk
+include eco.mk

@@ -1,0 +1,64 @@
+# RELEASE 1.2: COUNTER CLEAR
+# The change is made as an ECO on the routed top of release 1.1, whose RTL, bench, constraints and flow
+# stay as they are. The RTL and bench patches in eco/ are applied to a copy under build/eco, and the
+# copy's design description names the patched files.
+ECO := build/eco
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+$(ECO)/src.stamp: $(ECO_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv) design.json FORCE
+	$(call stamp)
+
+$(ECO)/design.json: $(ECO)/src.stamp
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO) < $(patch) &&) true
+	jq '.files |= map("$(ECO)/" + .) | .bench.files |= map("$(ECO)/" + .) | .model = "$(ECO)/" + .model' \
+	  design.json > $@
+
+.PHONY: eco-src synth-eco
+eco-src: $(ECO)/design.json
+
+# The patched RTL synthesized as the top of release 1.1 is, for the equivalence check of the ECO's netlist.
+$(ECO)/files.txt: $(ECO)/design.json
+	jq -r '.files[]' $< > $@
+
+$(ECO)/synth.stamp: $(ECO)/files.txt tools/synth.tcl constraints/savu_tf/func.sdc constraints/margins.tcl FORCE
+	$(call stamp,$$(cat $(ECO)/files.txt))
+
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	$(call synthesize,savu_tf,constraints/savu_tf/func.sdc,$(ECO),$(ECO)/files.txt,savu_engine)
+
+synth-eco: $(ECO)/synth.v
+
+# ECO STAGE
+# The routed top of release 1.1 before its fill takes the new logic in free sites, with every start cell
+# locked, and is routed incrementally; the stage fails itself if a start cell moved or was removed. The
+# ECO's settings (flow/savu_tf_eco/setup.tcl) read the top's and add its own.
+ECO_TOP := build/savu_tf_eco
+ECO_SETUP := flow/savu_tf_eco/setup.tcl flow/savu_tf/setup.tcl
+
+$(ECO_TOP)/11_eco_clear.stamp: $(TOP)/11_eco_shift.odb flow/savu_tf_eco/eco_clear.tcl $(ECO_SETUP) $(FLOW_LIB) \
+  constraints/savu_tf/func.sdc constraints/margins.tcl FORCE
+	$(call stamp)
+
+$(ECO_TOP)/11_eco_clear.odb: $(ECO_TOP)/11_eco_clear.stamp
+	$(call pnr_stage,savu_tf_eco,flow/savu_tf_eco/eco_clear.tcl,placement power_grid routed antennas clocked timed,$(ECO_TOP)/11_eco_clear)
+
+$(ECO_TOP)/12_fill.stamp: $(ECO_TOP)/11_eco_clear.odb flow/fill.tcl $(ECO_SETUP) $(FLOW_LIB) FORCE
+	$(call stamp)
+
+$(ECO_TOP)/12_fill.odb: $(ECO_TOP)/12_fill.stamp
+	$(call pnr_stage,savu_tf_eco,flow/fill.tcl,placement power_grid routed antennas,$(ECO_TOP)/12_fill)
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def &: $(ECO_TOP)/12_fill.odb
+	cp $(ECO_TOP)/12_fill.odb $(ECO_TOP)/final.odb
+	cp $(ECO_TOP)/12_fill.def $(ECO_TOP)/final.def
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ENGINE)/final.gds flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$< -rd top=savu_tf -rd lefs="$(TOP_LEFS)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks=$(ENGINE)/final.gds -rd tech=$(KIT)/sg13g2.lyt -rd out=$@ > $(ECO_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+
+.PHONY: eco-top gds-eco
+eco-top: $(ECO_TOP)/11_eco_clear.odb
+gds-eco: $(ECO_TOP)/final.gds
