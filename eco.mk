@@ -37,14 +37,25 @@ synth-eco: $(ECO)/synth.v
 ECO_TOP := build/savu_tf_eco
 ECO_SETUP := flow/savu_tf_eco/setup.tcl flow/savu_tf/setup.tcl
 
-$(ECO_TOP)/11_eco_clear.stamp: $(TOP)/11_eco_shift.odb flow/savu_tf_eco/eco_clear.tcl $(ECO_SETUP) $(FLOW_LIB) \
+$(ECO_TOP)/11_eco_clear.stamp: $(TOP)/11_eco_shift.odb flow/savu_tf_eco/eco_clear.tcl flow/savu_tf_eco/eco_lib.tcl \
+  $(ECO_SETUP) $(FLOW_LIB) \
   constraints/savu_tf/func.sdc constraints/margins.tcl FORCE
 	$(call stamp)
 
 $(ECO_TOP)/11_eco_clear.odb: $(ECO_TOP)/11_eco_clear.stamp
 	$(call pnr_stage,savu_tf_eco,flow/savu_tf_eco/eco_clear.tcl,placement power_grid routed antennas clocked timed,$(ECO_TOP)/11_eco_clear)
 
-$(ECO_TOP)/12_fill.stamp: $(ECO_TOP)/11_eco_clear.odb flow/fill.tcl $(ECO_SETUP) $(FLOW_LIB) FORCE
+# The shift mode's hold on the routed wires, in a session of its own under the shift constraints, which
+# ends without the unconstrained-endpoint check for the reason given at the top's clock stage.
+$(ECO_TOP)/11_eco_clear_shift.stamp: $(ECO_TOP)/11_eco_clear.odb flow/savu_tf_eco/eco_clear_shift.tcl \
+  flow/savu_tf_eco/eco_lib.tcl $(ECO_SETUP) $(FLOW_LIB) constraints/savu_tf/shift.sdc \
+  constraints/savu_tf/shift_engine_reset.sdc constraints/margins.tcl FORCE
+	$(call stamp)
+
+$(ECO_TOP)/11_eco_clear_shift.odb: $(ECO_TOP)/11_eco_clear_shift.stamp
+	$(call pnr_stage,savu_tf_eco,flow/savu_tf_eco/eco_clear_shift.tcl,placement power_grid routed antennas clocked,$(ECO_TOP)/11_eco_clear_shift)
+
+$(ECO_TOP)/12_fill.stamp: $(ECO_TOP)/11_eco_clear_shift.odb flow/fill.tcl $(ECO_SETUP) $(FLOW_LIB) FORCE
 	$(call stamp)
 
 $(ECO_TOP)/12_fill.odb: $(ECO_TOP)/12_fill.stamp

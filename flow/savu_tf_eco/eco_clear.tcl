@@ -1,5 +1,6 @@
 source flow/lib/design.tcl
 source flow/savu_tf_eco/setup.tcl
+source flow/savu_tf_eco/eco_lib.tcl
 file mkdir $build/reports $build/parasitics
 
 read_corner_libraries $route_corners
@@ -8,39 +9,9 @@ set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# START CELLS
-# Every start cell is recorded and locked before anything is placed, sized or repaired. Once the new
-# logic is joined to them, they are also kept out of the repairs, which may still buffer their nets.
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
-  $inst setPlacementStatus LOCKED
-}
-puts "eco_clear: [dict size $start_cells] start cells locked"
-
-# Pins of every net at the start, so that the nets whose pins change can be rerouted.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
-
-proc all_net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins [$net getName] [net_pins $net]
-  }
-  return $pins
-}
+set start_cells [lock_start_cells]
 set start_nets [all_net_pins]
+
 
 # LOOK-UPS
 proc find_cell {name} {
@@ -296,7 +267,7 @@ proc stitch_before {flop cells} {
 stitch_before u_cfg_sync.image_armed\$_DFF_PP0_ [list $sync1 $sync2 $acknowledge $snapshot]
 stitch_before u_cfg_sync.status_acknowledge\$_DFFE_PP0P_ [list $pending $request $seen]
 
-set_dont_touch [get_cells [dict keys $start_cells]]
+keep_start_objects $start_cells $start_nets
 
 # PLACEMENT
 # Each new cell starts at the mean of the pins it joins, start cells' pins first, and the placer then
@@ -351,44 +322,6 @@ if {[llength $unplaced] > 0} {
 detailed_placement
 check_placement -verbose
 
-# ROUTE
-# Every net whose pins changed since the last route loses its wires, so that the router draws it again.
-# Antennas are repaired on the detailed routes, and the router runs once more to join the diodes.
-proc changed_nets {before} {
-  set changed {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    lappend changed $net
-  }
-  return $changed
-}
-
-proc route_changes {step before} {
-  global build signal_layers antenna_diode antenna_margin
-  set changed [changed_nets $before]
-  foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/${step}_congestion.rpt
-  puts "eco_clear: $step routes [llength $changed] changed nets"
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $build/reports/${step}_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  global_connect
-  detailed_route -output_drc $build/reports/${step}_antenna_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  set faults [check_antennas -report_file $build/reports/${step}_antenna_check.rpt]
-  if {$faults > 0} {
-    error "eco_clear: $faults nets fail the antenna check after $step"
-  }
-  global_connect
-}
-
 route_layers
 global_route -start_incremental
 route_changes 11_eco_clear_logic $start_nets
@@ -409,32 +342,10 @@ repair_timing -hold -hold_margin $eco_clear_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 route_changes 11_eco_clear_repair $before
-set rerouted [llength [changed_nets $start_nets]]
 
-# START CELLS UNCHANGED
-# The start cells return to their own placement status, and the stage fails if any of them moved,
-# changed its master or orientation, or was removed.
-set moved 0
-set removed 0
-dict for {name start} $start_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    puts "eco_clear: start cell $name was removed"
-    incr removed
-    continue
-  }
-  $inst setPlacementStatus [lindex $start 4]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [lindex $start 4]]
-  if {$now ne $start} {
-    puts "eco_clear: start cell $name changed from {$start} to {$now}"
-    incr moved
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $start_cells] + $removed}]
-puts "eco_clear: $added cells added, $moved start cells moved or changed, $removed removed, $rerouted nets rerouted"
-if {$moved > 0 || $removed > 0} {
-  error "eco_clear: start cells moved or removed"
-}
+check_start_cells $start_cells 11_eco_clear
+puts "eco_clear: [llength [changed_nets $start_nets]] nets rerouted"
+release_start_objects
 check_placement -verbose
 
 save_stage 11_eco_clear

@@ -11,4 +11,4 @@ set eco_clear_setup_margin 0.1
 set eco_clear_hold_margin 0.1
 
 # FILL
-set fill_input 11_eco_clear
+set fill_input 11_eco_clear_shift
