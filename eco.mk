@@ -73,3 +73,32 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ENGINE)/final.gds flow/merge_gds.py
 .PHONY: eco-top gds-eco
 eco-top: $(ECO_TOP)/11_eco_clear.odb
 gds-eco: $(ECO_TOP)/final.gds
+
+# PICTURE OF THE CHANGE
+# The cells around the change, with the cells that both ECO sessions added in red.
+ECO_ADDED := $(ECO_TOP)/reports/11_eco_clear_added.txt $(ECO_TOP)/reports/11_eco_clear_shift_added.txt
+
+$(ECO_TOP)/eco_area.png: $(ECO_TOP)/final.def scripts/eco_picture.py
+	cat $(ECO_ADDED) > $(ECO_TOP)/reports/added.txt
+	echo "$(TOP_LEFS)" | python3 scripts/eco_picture.py $< $(ECO_TOP)/reports/added.txt $@
+
+.PHONY: picture-eco
+picture-eco: $(ECO_TOP)/eco_area.png
+
+# BAD-INPUT CASE OF THE STAGE'S OWN CHECK
+# A copy of the ECO stage that moves one start cell by one site must fail at its own check of the
+# start cells. It writes into a folder of its own.
+.PHONY: eco-stage-case
+eco-stage-case: $(TOP)/11_eco_shift.odb tests/cases/eco_moves_start_cell.patch
+	rm -rf build/eco-case
+	mkdir -p build/eco-case/script
+	cp -r flow build/eco-case/script/
+	patch -s -p1 -d build/eco-case/script < tests/cases/eco_moves_start_cell.patch
+	if ( export ECO_BUILD=build/eco-case/out; \
+	  $(call pnr_stage,savu_tf_eco,build/eco-case/script/flow/savu_tf_eco/eco_clear.tcl,,build/eco-case/stage) ) \
+	  > build/eco-case/make.log 2>&1; then \
+	  echo "eco stage case: the stage passed with a moved start cell"; exit 1; \
+	fi
+	grep -m 1 "eco: 11_eco_clear moved or removed start cells" build/eco-case/stage.log \
+	  || { tail -5 build/eco-case/stage.log; echo "eco stage case: no failure at the start cell check"; exit 1; }
+	@echo "eco stage case: fails as expected"

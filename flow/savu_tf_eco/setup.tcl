@@ -3,11 +3,14 @@
 source flow/savu_tf/setup.tcl
 set start_build $build
 set build [file join [file dirname $build] savu_tf_eco]
+if {[info exists ::env(ECO_BUILD)]} {
+  set build $::env(ECO_BUILD)
+}
 set eco_start 11_eco_shift
 
 # ECO REPAIR
 # Margins on extracted wires, as the routed top's own repair takes them.
-set eco_clear_setup_margin 0.1
+set eco_clear_setup_margin 0.4
 set eco_clear_hold_margin 0.1
 
 # FILL
