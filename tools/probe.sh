@@ -1,17 +1,23 @@
 #!/bin/bash
-# usage: tools/probe.sh OUT [RTL_FOLDER | --netlist]
+# usage: [PROBE_DESIGN=DESIGN_JSON] [PROBE_NETLIST=TOP_NETLIST] tools/probe.sh OUT [RTL_FOLDER | --netlist]
+# The design description (design.json unless given) names the bench, its runs and the clock; with
+# --netlist the top's routed netlist is PROBE_NETLIST (build/savu_tf/savu_tf.v unless given) beside the
+# engine's. The ECO of release 1.2 gives its patched copy's description and its own netlist.
 set -eu
 out=$1
 source=${2:-rtl}
+design=${PROBE_DESIGN:-design.json}
+top_netlist=${PROBE_NETLIST:-build/savu_tf/savu_tf.v}
+[ -f "$design" ] || { echo "probe: no design description $design" >&2; exit 1; }
 mkdir -p $out
 rm -f $out/run.*.log
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-period=$(jq -r '.clocks[0].period_ns' design.json)
+period=$(jq -r '.clocks[0].period_ns' "$design")
 
 # FILES
 {
   if [ "$source" = --netlist ]; then
-    for netlist in build/savu_tf/savu_tf.v build/savu_engine/savu_engine.v; do
+    for netlist in $top_netlist build/savu_engine/savu_engine.v; do
       [ -f $netlist ] || { echo "probe: no netlist $netlist" >&2; exit 1; }
       echo $netlist
     done
@@ -19,7 +25,7 @@ period=$(jq -r '.clocks[0].period_ns' design.json)
     echo $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   else
     [ -d "$source" ] || { echo "probe: no RTL folder $source" >&2; exit 1; }
-    jq -r '.files[]' design.json | sed "s|^rtl/|$source/|"
+    jq -r '.files[]' "$design" | sed "s|^rtl/|$source/|"
     echo tests/models/sg13g2_slgcp_1.v
     echo tests/models/sg13g2_mux2_2.v
   fi
@@ -28,7 +34,7 @@ period=$(jq -r '.clocks[0].period_ns' design.json)
   done
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  jq -r '.bench.files[]' design.json
+  jq -r '.bench.files[]' "$design"
   echo tests/probe/macro_probe.sv
 } > $out/files.f
 
@@ -55,7 +61,7 @@ while read -r plusargs; do
   if [ -n "$figure" ] && [ "$figure" -gt "$worst" ]; then
     worst=$figure
   fi
-done < <(jq -r '.bench.plusargs[]' design.json)
+done < <(jq -r '.bench.plusargs[]' "$design")
 
 if [ $status -ne 0 ]; then
   grep -h "PROBE FAIL\|BENCH FAIL" $out/run.*.log | head -10

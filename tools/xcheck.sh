@@ -1,10 +1,15 @@
 #!/bin/sh
+# usage: [XCHECK_DESIGN=DESIGN_JSON] [XCHECK_OUT=FOLDER] tools/xcheck.sh [SIMULATOR OPTIONS]
+# The design description (design.json unless given) names the RTL; the ECO of release 1.2 gives the
+# patched copy's (build/eco/design.json) and a results folder of its own.
 set -eu
-out=build/xcheck
+design=${XCHECK_DESIGN:-design.json}
+out=${XCHECK_OUT:-build/xcheck}
+[ -f "$design" ] || { echo "xcheck: no design description $design" >&2; exit 1; }
 mkdir -p $out
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 {
-  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+  python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))"
   for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
     echo $kit/sg13g2_sram/verilog/$macro.v
   done
