@@ -196,7 +196,9 @@ views-top: $(TOP_VIEWS)
 MODES := func bist shift
 level_sdcs = $(foreach mode,$(MODES),build/$(1)/sdc/$(mode).sdc)
 
-handoff: handoff-engine handoff-top
+# Release 1.2 hands off the engine and the ECO's top (handoff-eco, eco_checks.mk); release 1.1's top
+# stays handoff-top.
+handoff: handoff-engine handoff-eco
 
 # The timer writes each mode's constraints as it read them on the routed layout. The sessions run one
 # after another, because each writes the patched SRAM view into the level's kit folder.

@@ -102,3 +102,6 @@ eco-stage-case: $(TOP)/11_eco_shift.odb tests/cases/eco_moves_start_cell.patch
 	grep -m 1 "eco: 11_eco_clear moved or removed start cells" build/eco-case/stage.log \
 	  || { tail -5 build/eco-case/stage.log; echo "eco stage case: no failure at the start cell check"; exit 1; }
 	@echo "eco stage case: fails as expected"
+
+# Views, own checks and hand-off of the ECO's top
+include eco_checks.mk

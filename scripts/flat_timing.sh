@@ -5,6 +5,9 @@ if [ $# -lt 1 ]; then
   echo "usage: scripts/flat_timing.sh LEVEL [BLOCK...], such as scripts/flat_timing.sh savu_tf savu_engine"
   exit 2
 fi
+# Each level's netlist and parasitics come from its sign-off run in FLAT_SIGNOFF (build/signoff), in the
+# folder named after the level unless FLAT_LEVEL_RUN names another (savu_tf_eco for the ECO of release
+# 1.2, whose top is savu_tf); FLAT_RESULTS (build/flat) holds the results.
 
 # ONE SESSION
 if [ "$1" = --session ]; then

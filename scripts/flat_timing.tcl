@@ -14,6 +14,9 @@ set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow_1p08V_125C]
 set blocks [setting FLAT_BLOCKS {}]
 set signoff_folder [setting FLAT_SIGNOFF build/signoff]
+# The level's own sign-off run folder under the sign-off folder, named after the level unless given: the
+# ECO of release 1.2 keeps the top savu_tf, whose run is savu_tf_eco. The blocks' runs keep their names.
+set level_run [setting FLAT_LEVEL_RUN $level]
 set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 0]
 # The mode's constraints, or a file given in their place to show a check failing.
 set constraints [setting FLAT_SDC constraints/$level/$mode.sdc]
@@ -27,12 +30,16 @@ proc required {path} {
   return $path
 }
 
+proc run_folder {name} {
+  expr {$name eq $::level ? $::level_run : $name}
+}
+
 proc netlist {name} {
-  required $::signoff_folder/$name/layout/final.v
+  required $::signoff_folder/[run_folder $name]/layout/final.v
 }
 
 proc parasitics {name} {
-  required $::signoff_folder/$name/parasitics/$::corner.spef
+  required $::signoff_folder/[run_folder $name]/parasitics/$::corner.spef
 }
 
 # LIBRARIES
@@ -229,7 +236,7 @@ close $file
 # SIGN-OFF FIGURES
 # A report older than the level's netlist belongs to an earlier layout and is left out.
 proc signoff_figure {kind} {
-  set path $::signoff_folder/$::level/report.json
+  set path $::signoff_folder/$::level_run/report.json
   if {![file isfile $path] || [file mtime $path] < [file mtime [netlist $::level]]} {
     return -
   }

@@ -29,13 +29,15 @@ def sha256(path):
 
 
 # SIGN-OFF FIGURES
-# The figures count only if sign-off read the layout that the views come from.
-def signoff_figures(level, signoff):
-    report = signoff / level / "report.json"
+# The figures count only if sign-off read the layout that the views come from. A level's views and SDCs
+# lie in its build folder and its figures in its sign-off run, both named after the level unless given:
+# the ECO of release 1.2 keeps the top savu_tf in build/savu_tf_eco, signed off as savu_tf_eco.
+def signoff_figures(level, signoff, build, run):
+    report = signoff / run / "report.json"
     if not report.is_file():
         raise ReadbackError(f"no sign-off report {report}")
     data = json.loads(report.read_text())
-    layout = f"build/{level}/final.def"
+    layout = f"build/{build}/final.def"
     if data.get("inputs", {}).get(layout) != sha256(ROOT / layout):
         raise ReadbackError(f"{report} was made from another {layout}")
     figures = {}
@@ -50,12 +52,13 @@ def signoff_figures(level, signoff):
 
 
 # ONE SESSION
-def session(level, mode, corner, sdc_folder, signoff, out):
+def session(level, mode, corner, sdc_folder, signoff, out, build, run):
     folder = out / mode / corner
     folder.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, READBACK_LEVEL=level, READBACK_MODE=mode, READBACK_CORNER=corner,
                READBACK_OUT=str(folder), READBACK_SDC=str(sdc_folder / f"{mode}.sdc"),
-               READBACK_SPEF=str(signoff / level / "parasitics" / f"{corner}.spef"))
+               READBACK_NETLIST=f"build/{build}/{level}.v",
+               READBACK_SPEF=str(signoff / run / "parasitics" / f"{corner}.spef"))
     log = folder / "session.log"
     with open(log, "w") as output:
         result = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit",
@@ -79,20 +82,27 @@ def main():
     parser = argparse.ArgumentParser(description="Time a level's written SDCs on its final netlist and the "
                                                  "sign-off parasitics, against the sign-off figures.")
     parser.add_argument("level")
-    parser.add_argument("--sdc", type=Path, help="folder of the written SDCs (default build/LEVEL/sdc)")
+    parser.add_argument("--build", help="folder under build/ with the level's final layout, netlist and SDCs "
+                                        "(default LEVEL)")
+    parser.add_argument("--run", help="sign-off run folder under --signoff with the figures and parasitics "
+                                      "(default LEVEL)")
+    parser.add_argument("--sdc", type=Path, help="folder of the written SDCs (default build/BUILD/sdc)")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build" / "signoff")
-    parser.add_argument("--out", type=Path, help="results folder (default build/LEVEL/readback)")
+    parser.add_argument("--out", type=Path, help="results folder (default build/BUILD/readback)")
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
     level = arguments.level
-    sdc_folder = arguments.sdc or ROOT / "build" / level / "sdc"
-    out = arguments.out or ROOT / "build" / level / "readback"
+    build = arguments.build or level
+    signoff_run = arguments.run or level
+    sdc_folder = arguments.sdc or ROOT / "build" / build / "sdc"
+    out = arguments.out or ROOT / "build" / build / "readback"
 
     try:
-        figures = signoff_figures(level, arguments.signoff)
+        figures = signoff_figures(level, arguments.signoff, build, signoff_run)
         runs = [(mode, corner) for mode in MODES for corner in CORNERS]
         with ThreadPoolExecutor(arguments.jobs) as pool:
-            futures = {run: pool.submit(session, level, *run, sdc_folder, arguments.signoff, out) for run in runs}
+            futures = {run: pool.submit(session, level, *run, sdc_folder, arguments.signoff, out, build,
+                                        signoff_run) for run in runs}
             results = {run: future.result() for run, future in futures.items()}
     except (ReadbackError, OSError, subprocess.TimeoutExpired) as error:
         print(f"readback: FAIL {level}, {error}")

@@ -16,7 +16,9 @@ proc required {path} {
 # The flow's own procedures pick the kit views, and write a patched SRAM view under ::build.
 set build $out
 source flow/lib/design.tcl
-set netlist [required build/$level/$level.v]
+# The level's final netlist, in its own build folder unless given (the ECO of release 1.2 keeps savu_tf in
+# build/savu_tf_eco).
+set netlist [required [expr {[info exists ::env(READBACK_NETLIST)] ? $::env(READBACK_NETLIST) : "build/$level/$level.v"}]]
 set file [open $netlist]
 set text [read $file]
 close $file

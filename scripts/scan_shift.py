@@ -40,8 +40,8 @@ def run(command, log, env=None, timeout=900):
 
 
 # INPUTS
-def stitched_def(level, stage):
-    folder = BUILD / level
+def stitched_def(build, stage):
+    folder = BUILD / build
     if stage:
         path = folder / f"{stage}.def"
         if not path.is_file():
@@ -371,25 +371,28 @@ def write_hookup(level, ports, chains, folder):
 
 
 # LEVEL
-def prepare(level, stage, netlist=None, chain_list=None):
-    folder = WORK / level
+# A level's layout, chain description and results live in folders named after its build folder, which is
+# the level's own unless another is given (the ECO of release 1.2 keeps the top savu_tf in savu_tf_eco).
+def prepare(level, stage, netlist=None, chain_list=None, build=None):
+    build = build or level
+    folder = WORK / build
     folder.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(Path(chain_list) if chain_list else BUILD / level / f"{level}_scan_chains.txt")
+    chains = read_chains(Path(chain_list) if chain_list else BUILD / build / f"{level}_scan_chains.txt")
     if netlist:
         netlist = Path(netlist)
         if not netlist.is_file():
             raise ScanError(f"no netlist {netlist}")
         source = netlist
     else:
-        source = stitched_def(level, stage)
+        source = stitched_def(build, stage)
         netlist = write_netlist(level, source, folder)
     return netlist, source, chains
 
 
-def simulate(level, stage, netlist_override, chain_override, seed):
+def simulate(level, stage, netlist_override, chain_override, seed, build=None):
     started = time.monotonic()
-    folder = WORK / level
-    netlist, source, chains = prepare(level, stage, netlist_override, chain_override)
+    folder = WORK / (build or level)
+    netlist, source, chains = prepare(level, stage, netlist_override, chain_override, build)
     print(f"scan_shift: {level} from {source.relative_to(ROOT) if source.is_relative_to(ROOT) else source}")
     netlists = [netlist]
     ports = module_ports(netlist, level)
@@ -440,9 +443,12 @@ def main():
     parser.add_argument("--netlist", help="simulate this netlist of the level instead")
     parser.add_argument("--chains", help="chain description to use instead of the level's LEVEL_scan_chains.txt")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build", help="folder under build/ that holds the level's layout and chain description, "
+                                        "and names the results folder under build/scan (default: the level)")
     arguments = parser.parse_args()
     try:
-        passed = simulate(arguments.level, arguments.stage, arguments.netlist, arguments.chains, arguments.seed)
+        passed = simulate(arguments.level, arguments.stage, arguments.netlist, arguments.chains, arguments.seed,
+                          arguments.build)
     except (ScanError, subprocess.TimeoutExpired, OSError) as error:
         print(f"scan_shift: ERROR, {error}")
         return 2

@@ -1,0 +1,135 @@
+# RELEASE 1.2: VIEWS, OWN CHECKS AND HAND-OFF OF THE ECO'S TOP
+# The ECO's layout in build/savu_tf_eco gets the views, the own checks and the hand-off that release
+# 1.1's top gets in the Makefile and checks.mk. Its settings (flow/savu_tf_eco/setup.tcl) keep the level
+# savu_tf and move the build folder, so the flow's scripts run with LEVEL=savu_tf_eco read
+# build/savu_tf_eco/final.odb and write savu_tf's views there. Each check writes its results beside
+# release 1.1's, in a folder of its own; release 1.1's targets and results stay as they are.
+ECO_VIEWS := $(ECO_TOP)/savu_tf.lef $(ECO_TOP)/savu_tf.v $(foreach corner,$(CORNERS),$(ECO_TOP)/savu_tf_$(corner).lib \
+  $(ECO_TOP)/parasitics/views_$(corner).spef)
+ECO_SDCS := $(foreach mode,$(MODES),$(ECO_TOP)/sdc/$(mode).sdc)
+ECO_SCAN_CHAINS := $(ECO_TOP)/savu_tf_scan_chains.txt
+ECO_HANDOFF := build/handoff/savu_tf_eco
+# The ECO's whole sign-off run (signoff run signoff/savu_tf_eco.toml --record) under build/signoff,
+# which flat timing and the readback read. Another run folder of the same configuration, such as an
+# --only parasitics run with its own --out, can stand in while working: make flat-eco ECO_RUN=NAME.
+ECO_RUN := savu_tf_eco
+
+.PHONY: views-eco scan-chains-eco sdc-eco readback-eco handoff-eco
+.PHONY: route-gate-eco check-eco scan-eco xcheck-eco probe-netlist-eco flat-eco antenna-eco signoff-eco-bist
+
+# VIEWS
+# One corner a session, as the top's. The ECO's settings source the top's, so both count in the stamp.
+$(ECO_TOP)/views.stamp: $(ECO_TOP)/final.odb flow/views.tcl flow/abstract.tcl $(FLOW_LIB) $(ECO_SETUP) \
+  constraints/savu_tf/func.sdc FORCE
+	$(call stamp)
+
+$(ECO_VIEWS) &: $(ECO_TOP)/views.stamp
+	CORNER=slow_1p08V_125C $(call pnr_views_stage,savu_tf_eco,flow/views.tcl,$(ECO_TOP)/views_slow)
+	CORNER=typ_1p20V_25C $(call pnr_views_stage,savu_tf_eco,flow/views.tcl,$(ECO_TOP)/views_typ)
+	CORNER=fast_1p32V_m40C $(call pnr_views_stage,savu_tf_eco,flow/views.tcl,$(ECO_TOP)/views_fast)
+
+views-eco: $(ECO_VIEWS)
+
+# SCAN CHAIN DESCRIPTION
+# Traced through the ECO's final database, whose new flops joined the chains of their neighbours; the
+# engines' chains come from the engine's description.
+$(ECO_TOP)/scan_chains.stamp: $(ECO_TOP)/final.odb $(ENGINE)/savu_engine_scan_chains.txt $(ENGINE_VIEWS) \
+  flow/scan_chains.tcl $(FLOW_LIB) $(ECO_SETUP) constraints/savu_tf/func.sdc constraints/margins.tcl FORCE
+	$(call stamp)
+
+$(ECO_SCAN_CHAINS): $(ECO_TOP)/scan_chains.stamp
+	$(call pnr_views_stage,savu_tf_eco,flow/scan_chains.tcl,$(ECO_TOP)/scan_chains)
+
+scan-chains-eco: $(ECO_SCAN_CHAINS)
+
+# WRITTEN CONSTRAINTS
+# The timer writes each mode's constraints as it read them on the ECO's routed layout, one session after
+# another, and the reasons of the source's exceptions are carried into them.
+$(ECO_TOP)/sdc.stamp: $(ECO_TOP)/final.odb flow/handoff_sdc.tcl $(FLOW_LIB) $(ECO_SETUP) \
+  $(foreach mode,$(MODES),constraints/savu_tf/$(mode).sdc) constraints/margins.tcl FORCE
+	$(call stamp)
+
+define eco_sdc_rules
+$(foreach mode,$(MODES),$(ECO_TOP)/sdc/$(mode).written.sdc) &: $(ECO_TOP)/sdc.stamp $(ECO_VIEWS)
+	mkdir -p $(ECO_TOP)/sdc
+	$(foreach mode,$(MODES),MODE=$(mode) $$(call pnr_views_stage,savu_tf_eco,flow/handoff_sdc.tcl,$(ECO_TOP)/sdc/$(mode))
+	)
+endef
+
+$(eval $(eco_sdc_rules))
+
+$(ECO_TOP)/sdc/%.sdc: $(ECO_TOP)/sdc/%.written.sdc constraints/savu_tf/%.sdc scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/savu_tf/$*.sdc $< $@
+
+sdc-eco: $(ECO_SDCS)
+
+# Each written SDC timed alone on the ECO's final netlist with its sign-off run's parasitics, against
+# that run's figures (build/signoff/savu_tf_eco/report.json), which must come from the same final DEF.
+readback-eco: $(ECO_SDCS) $(ECO_TOP)/savu_tf.v $(ENGINE_VIEWS)
+	scripts/readback_timing.py savu_tf --build savu_tf_eco --run $(ECO_RUN)
+
+# HAND-OFF
+# Release 1.2's top: the ECO's GDS, abstract, timing models, netlist, parasitics, written constraints of
+# every mode, scan chain description and readback, with a manifest, in a folder of its own. `make
+# handoff` gives it with the engine's; release 1.1's top stays `make handoff-top`. The engine's budgets
+# (scripts/budgets.py, in handoff-engine) stay computed from release 1.1's routed top: the ECO adds its
+# logic by the counters and the register port and changes nothing at the engines' pins. Of the 780 nets
+# at the engines' pins, sign-off's extraction of the ECO's layout gives 775 the same capacitance as
+# release 1.1's and 5 at most 1.6 fF more, from new neighbours.
+handoff-eco: $(ECO_TOP)/final.gds $(ECO_VIEWS) $(ECO_SDCS) $(ECO_SCAN_CHAINS) readback-eco
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/sdc
+	cp $(ECO_TOP)/final.gds $(ECO_HANDOFF)/savu_tf.gds
+	cp $(ECO_TOP)/savu_tf.lef $(ECO_TOP)/savu_tf.v $(foreach corner,$(CORNERS),$(ECO_TOP)/savu_tf_$(corner).lib) $(ECO_HANDOFF)/
+	$(foreach corner,$(CORNERS),cp $(ECO_TOP)/parasitics/views_$(corner).spef $(ECO_HANDOFF)/savu_tf_$(corner).spef;)
+	$(foreach mode,$(MODES),cp $(ECO_TOP)/sdc/$(mode).sdc $(ECO_HANDOFF)/sdc/savu_tf_$(mode).sdc;)
+	cp $(ECO_SCAN_CHAINS) $(ECO_HANDOFF)/
+	cp $(ECO_TOP)/readback/summary.tsv $(ECO_HANDOFF)/readback.tsv
+	scripts/manifest.sh $(ECO_HANDOFF)
+
+# ROUTE GATE
+# The ECO routes incrementally on the routed top: the gate reads every incremental global route of its
+# stages, the new logic's and its repair's, and the shift session's.
+ECO_ROUTE_LOGS := $(ECO_TOP)/11_eco_clear.log $(ECO_TOP)/11_eco_clear_shift.log
+
+route-gate-eco: $(ECO_TOP)/11_eco_clear_shift.odb
+	$(foreach log,$(ECO_ROUTE_LOGS),tools/route_gate.sh $(log) &&) true
+
+# FLOORPLAN AND UTILIZATION
+# The ECO has no placement stage of its own: the check reads its routed DEF, whose fill cells count
+# neither as cells nor in the channels.
+check-eco: $(ECO_TOP)/final.odb
+	set -o pipefail; LEVEL=savu_tf_eco DEF=$(ECO_TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_TOP)/check_floorplan.log | grep "^check_floorplan"
+
+# SCAN
+# The regenerated description followed flop by flop through the netlist of the ECO's latest database,
+# and a pattern flushed through every chain (results in build/scan/savu_tf_eco).
+scan-eco: $(ECO_SCAN_CHAINS) $(ENGINE)/savu_engine_scan_chains.txt
+	scripts/scan_shift.py savu_tf --build savu_tf_eco
+
+# FOUR-STATE RESET
+# The patched copy of the RTL; no control output may be unknown after reset.
+xcheck-eco: $(ECO)/design.json
+	XCHECK_DESIGN=$(ECO)/design.json XCHECK_OUT=build/xcheck-eco tools/xcheck.sh
+
+# MACRO PROBE
+# The patched bench with the probe on the ECO's routed netlist and the engine's.
+probe-netlist-eco: $(ECO_TOP)/savu_tf.v $(ENGINE)/savu_engine.v $(ECO)/design.json
+	PROBE_DESIGN=$(ECO)/design.json PROBE_NETLIST=$(ECO_TOP)/savu_tf.v tools/probe.sh build/probe/netlist-eco --netlist
+
+# FLAT TIMING
+# The ECO's final netlist and parasitics from its sign-off run with the engine's from its own, linked
+# flat, in every mode and corner (results in build/flat-eco/savu_tf).
+flat-eco:
+	FLAT_LEVEL_RUN=$(ECO_RUN) FLAT_RESULTS=build/flat-eco scripts/flat_timing.sh savu_tf savu_engine
+
+# ANTENNAS
+# The stricter deck on the ECO's GDS, whose top cell stays savu_tf (results in build/antenna/savu_tf_eco).
+antenna-eco: $(ECO_TOP)/final.gds
+	scripts/strict_antenna.sh savu_tf_eco $(ECO_TOP)/final.gds savu_tf
+
+# BIST POWER
+# The march test's power and IR drop on the ECO's layout.
+signoff-eco-bist:
+	signoff run signoff/savu_tf_eco_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_eco_bist.power
