@@ -244,3 +244,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none short of tracks
      - 0 router, 0 DRC
      - 734,155 cells, 770,133 macros
+   * - 26_counter_clear_eco
+     - top (ECO)
+     - release 1.2's counter clear as an ECO on the routed top before fill, fill and GDS; one whole run of the ECO configuration on the working build: frozen, equiv and timing pass, lvs (engine GDS merged again in the working build) and mutants (no clear cases in the bench yet) do not
+     - +0.496 top (sign-off, func)
+     - 0
+     - +0.111 top (sign-off, shift)
+     - none short of tracks (incremental)
+     - 0 router
+     - 485 cells added, none moved or removed
