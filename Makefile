@@ -301,17 +301,18 @@ check-top: $(TOP)/6_place.odb
 	set -o pipefail; LEVEL=savu_tf $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log | grep "^check_floorplan"
 
 early-engine: $(ENGINE)/6_place.odb
-	signoff run signoff/savu_engine.toml --early $(ENGINE)/6_place.def
+	signoff run signoff/savu_engine.toml --early $(ENGINE)/6_place.def -j 4
 
 early-top: $(TOP)/6_place.odb
 	signoff run signoff/savu_tf.toml --early $(TOP)/6_place.def
 
 # The top is not placed in CI, so its constraints are held to the limits on its netlist.
 early-top-netlist: $(TOP)/synth.v $(ENGINE_VIEWS)
-	signoff run signoff/savu_tf.toml --early $(TOP)/synth.v
+	signoff run signoff/savu_tf.toml --early $(TOP)/synth.v -j 4
 
 # CONTINUOUS INTEGRATION
-ci: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-engine function-top
+ci:
+	$(MAKE) --jobs=3 --keep-going --output-sync=target --no-print-directory ci-lanes
 
 # PICTURES
 pictures: $(NOTES)/savu_engine_place.png $(NOTES)/savu_tf_place.png $(NOTES)/savu_engine_route.png

@@ -1,13 +1,24 @@
 # FUNCTION
-# The bench, mutants and coverage of each level; signoff/pending lists what is still open. The mutant
-# runs take most of CI's time (13 and 8 minutes at four jobs), so each runs eight jobs at a time.
-.PHONY: function-top function-engine xcheck
+# The bench, mutants and coverage of each level, and the bench of release 1.2's patched copy;
+# signoff/pending lists what is still open. The job counts are CI's share of the 15 cores (see
+# CONTINUOUS INTEGRATION below), and the top gets the most because its mutants take longest.
+.PHONY: function-top function-engine function-eco xcheck
+
+FUNCTION_JOBS_TOP := 7
+FUNCTION_JOBS_ENGINE := 4
+FUNCTION_JOBS_ECO := 4
 
 function-top:
-	signoff run signoff/savu_tf.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/savu_tf.function
+	signoff run signoff/savu_tf.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS_TOP) \
+	  --out build/signoff/savu_tf.function
 
 function-engine:
-	signoff run signoff/savu_engine.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/savu_engine.function
+	signoff run signoff/savu_engine.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS_ENGINE) \
+	  --out build/signoff/savu_engine.function
+
+function-eco: eco-src
+	signoff run signoff/savu_tf_eco.toml --only lock,design,bench -j $(FUNCTION_JOBS_ECO) \
+	  --out build/signoff/savu_tf_eco.bench
 
 # No control output may be unknown after reset, in a four-state run.
 xcheck:
@@ -104,3 +115,17 @@ flat-boundary-case:
 	grep -m 1 "boundary: no setup path into u_engine0" build/flat-case/savu_tf/func/slow_1p08V_125C/session.log \
 	  || { tail -5 build/flat-case.log; echo "flat boundary case: no failure at the boundary paths"; exit 1; }
 	@echo "flat boundary case: fails as expected"
+
+# CONTINUOUS INTEGRATION
+# make ci builds three lanes side by side: the top's function check, the engine's, and the layout lane
+# with the short simulations and the patched bench. The layout sessions, synthesis and equivalence
+# check take four threads each, as do the early runs, so the lanes' cores add up to 15.
+.PHONY: ci-lanes ci-layout
+
+ci-lanes: function-top function-engine ci-layout
+
+# The lane builds one target at a time, because the floorplan check and every layout session of the
+# engine write the same copies of the kit's SRAM views (build/savu_engine/kit). Make before 4.4 reads
+# this as .NOTPARALLEL for the whole run, which is slower but still correct.
+.NOTPARALLEL: ci-layout
+ci-layout: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-eco
