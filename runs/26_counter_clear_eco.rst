@@ -5,8 +5,8 @@ Stage reached: the ECO of release 1.2 on the routed top of release 1.1
 (``build/savu_tf/11_eco_shift.odb``, from the clean run of
 ``runs/25_shift_reset.rst``, rebuilt identically in the working build),
 through fill and GDS, and one whole run of the ECO's sign-off configuration
-on that layout. This is not a clean-checkout run, and the patched bench does
-not yet hold the clear cases.
+on that layout. This is not a clean-checkout run, and its bench was release
+1.1's.
 
 Change
 ------
@@ -139,7 +139,10 @@ when this record was written.
 - The mutant run used the release 1.1 bench on the patched RTL. One drawn
   mutant lies in the new logic (the request synchronizer's second stage
   stuck at 1), and only a clear test can catch it. The bench's clear cases
-  (``eco/tb.patch``) are not written yet.
+  (``eco/tb.patch``) landed after this run: the patched bench passes all
+  12 runs (``--only lock,design,bench``), with every cut 1.06 to 10.07
+  ``reg_clk`` cycles after its request's ``reg_ack`` and ``CLEAR_BUSY``
+  falling 8 to 18 cycles after it, but has had no mutant or coverage run.
 
 Own checks on the ECO's layout
 ------------------------------
