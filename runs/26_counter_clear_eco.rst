@@ -142,7 +142,11 @@ when this record was written.
   (``eco/tb.patch``) landed after this run: the patched bench passes all
   12 runs (``--only lock,design,bench``), with every cut 1.06 to 10.07
   ``reg_clk`` cycles after its request's ``reg_ack`` and ``CLEAR_BUSY``
-  falling 8 to 18 cycles after it, but has had no mutant or coverage run.
+  falling 8 to 18 cycles after it. A run of the ECO configuration with
+  ``--only lock,design,bench,mutants,coverage`` on the patched bench then
+  met both bars, 26 of 30 and 19 of 20, with the new logic's mutant caught
+  (the four survivors of the draw over all modules and the one in control
+  logic are release 1.1's), and coverage passed.
 
 Own checks on the ECO's layout
 ------------------------------
