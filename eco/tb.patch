@@ -7,7 +7,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
    localparam logic [7:0] ADDR_LINKERR = 8'h18;
 -  localparam logic [7:0] ADDR_UNUSED [5] = '{8'h06, 8'h07, 8'h0F, 8'h20, 8'hFF};
 +  localparam logic [7:0] ADDR_CLEAR = 8'h06;
-+  localparam logic [7:0] ADDR_UNUSED [5] = '{8'h07, 8'h0E, 8'h0F, 8'h20, 8'hFF};
++  localparam logic [7:0] ADDR_UNUSED [7] = '{8'h07, 8'h0E, 8'h0F, 8'h16, 8'h1F, 8'h20, 8'hFF};
 +
 +  // COUNTER CLEAR (release 1.2)
 +  localparam int CLEAR_WINDOW = 24;   // register clock cycles from the request's reg_ack to the last cut
@@ -945,7 +945,16 @@ diff -ruN a/tb/track_model.sv b/tb/track_model.sv
        base_set = 0;
        close_next = 0;
        open.delete();
-@@ -396,16 +464,18 @@
+@@ -369,6 +437,8 @@
+           have_first[k] = 1;
+           dropping[k] = 0;
+           last_marker[k] = marker;
++          // Hits that waited for the base are dated when it is set. The
++          // bench makes no clear during that wait.
+           if (all_first()) begin
+             set_base();
+             for (int link = 0; link < PLANES; link++)
+@@ -396,16 +466,18 @@
              close_buckets(now);
            end else begin
              linkerr[k]++;
@@ -967,7 +976,7 @@ diff -ruN a/tb/track_model.sv b/tb/track_model.sv
          end else if (!base_set) begin
            waiting[k].push(word);
          end else begin
-@@ -420,18 +490,102 @@
+@@ -420,18 +492,102 @@
        logic [15:0] coarse;
        coarse = last_marker[k];
        if (distance(coarse, close_next) >= HALF) begin

@@ -146,7 +146,7 @@ when this record was written.
   ``--only lock,design,bench,mutants,coverage`` on the patched bench then
   met both bars, 26 of 30 and 19 of 20, with the new logic's mutant caught
   (the four survivors of the draw over all modules and the one in control
-  logic are release 1.1's), and coverage passed.
+  logic all lie outside the new logic), and coverage passed.
 
 Own checks on the ECO's layout
 ------------------------------
