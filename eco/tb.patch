@@ -7,7 +7,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
    localparam logic [7:0] ADDR_LINKERR = 8'h18;
 -  localparam logic [7:0] ADDR_UNUSED [5] = '{8'h06, 8'h07, 8'h0F, 8'h20, 8'hFF};
 +  localparam logic [7:0] ADDR_CLEAR = 8'h06;
-+  localparam logic [7:0] ADDR_UNUSED [7] = '{8'h07, 8'h0E, 8'h0F, 8'h16, 8'h1F, 8'h20, 8'hFF};
++  localparam logic [7:0] ADDR_UNUSED [5] = '{8'h07, 8'h0E, 8'h0F, 8'h20, 8'hFF};
 +
 +  // COUNTER CLEAR (release 1.2)
 +  localparam int CLEAR_WINDOW = 24;   // register clock cycles from the request's reg_ack to the last cut
@@ -619,7 +619,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
 +          stream[1].push(make_marker(pushed_marker[1]));
 +        end
 +        stream[2].push(make_hit(9, 9, 9, 9));
-       end
++      end
 +      link_rate = 100;
 +      wait_streams();
 +      check_counters({what, ", saturated"}, 1);
@@ -650,7 +650,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
 +      if (!during) begin
 +        clear_request();
 +        #(uniform(0, 60));
-+      end
+       end
 +      off_clock_edges();
 +      rst_n = 0;
 +      low_since = $realtime;
@@ -732,7 +732,34 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        if (total_errors() == 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -1257,6 +1782,7 @@
+@@ -1217,6 +1742,7 @@
+ 
+     task automatic test_full();
+       bucket lone;
++      bucket kept;
+       longint marker_at;
+       longint offered_at;
+       start_block(0);
+@@ -1225,8 +1751,16 @@
+       drain("full workload");
+       $display("FIGURE full_cycles_per_bucket %0.2f", steady_rate());
+ 
+-      // one full bucket in an idle block, closed by one late marker
+-      lone = straight_bucket(8, 0);
++      // one full bucket in an idle block, closed by one late marker; the
++      // block keeps SLOTS of the eight hits a plane, which can leave no
++      // whole track, and then no record would come
++      do begin
++        lone = straight_bucket(8, 0);
++        kept = new(0);
++        for (int p = 0; p < PLANES; p++)
++          for (int i = 0; i < SLOTS; i++)
++            kept.hits[p].push(lone.hits[p].at(i));
++      end while (!has_tracks(kept));
+       emit(lone);
+       for (int k = 0; k < PLANES - 1; k++)
+         push_marker(k, next_coarse);
+@@ -1257,6 +1791,7 @@
        logic [31:0] data;
        realtime started;
        int waited;
@@ -740,7 +767,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        start_block(1);
        for (int i = 0; i < 50; i++)
          emit(random_bucket());
-@@ -1291,6 +1817,17 @@
+@@ -1291,6 +1826,17 @@
        reg_expect(ADDR_STATUS, 32'h3, "STATUS after BIST");
        reg_expect(ADDR_BIST_RESULT, 0, "BIST_RESULT");
  
@@ -758,7 +785,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        // a second run from a new rising edge of BIST_RUN
        reg_write_word(ADDR_CTRL, 0);
        reg_write_word(ADDR_CTRL, 1);
-@@ -1301,6 +1838,10 @@
+@@ -1301,6 +1847,10 @@
        end while (data[3] !== 1'b1 && waited < 40);
        if (data[3] !== 1'b1)
          fail("second BIST run did not start");
@@ -769,7 +796,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        waited = 0;
        do begin
          repeat (50)
-@@ -1311,6 +1852,7 @@
+@@ -1311,6 +1861,7 @@
        if (data[3:0] !== 4'h3)
          fail($sformatf("STATUS 0x%08h after the second BIST run", data));
        reg_expect(ADDR_BIST_RESULT, 0, "BIST_RESULT after the second run");
@@ -777,7 +804,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        if (hits_taken_in_bist != 0)
          fail($sformatf("%0d hit words taken in BIST mode", hits_taken_in_bist));
  
-@@ -1453,6 +1995,14 @@
+@@ -1453,6 +2004,14 @@
        drain("bad markers");
        check_counters("bad markers");
  
@@ -792,7 +819,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        // a late link, and a marker that is ahead of its link but too far past the base
        main_reset(RESET_REG_CYCLES * REG_PERIOD);
        clear_streams();
-@@ -1643,7 +2193,7 @@
+@@ -1643,7 +2202,7 @@
              reg_write_word(8'h06 + 8'(uniform(0, 1)), 32'h12345678);
              reg_write_word(ADDR_DROP + 8'(uniform(0, 5)), 32'h0000FFFF);
              reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
@@ -801,7 +828,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
              reg_write_word(ADDR_CTRL, 32'hFFFFFFFE);
              reg_expect(ADDR_CTRL, 0, "CTRL high bits");
              reg_write_word(ADDR_CTRL, 32'hFFFFFFFF);
-@@ -1670,6 +2220,14 @@
+@@ -1670,6 +2229,14 @@
          fail("no bucket met a configuration change");
        check_counters("configuration");
  
@@ -816,7 +843,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        // LOCKED CLOCKS
        // With reg_clk at an even multiple of clk and one phase, the register
        // side samples the main side's handshake at the same point of every
-@@ -1678,6 +2236,7 @@
+@@ -1678,6 +2245,7 @@
        reg_locked = 1;
        repeat (4)
          @(posedge reg_clk);
@@ -824,7 +851,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        for (int i = 0; i < 60; i++)
          emit(i % 4 == 0 ? overflow_bucket() : random_bucket());
        drain("locked clocks");
-@@ -1775,6 +2334,14 @@
+@@ -1775,6 +2343,14 @@
        drain("resets");
        check_counters("resets");
  
@@ -839,7 +866,7 @@ diff -ruN a/tb/savu_tf_tb.sv b/tb/savu_tf_tb.sv
        // capture in test mode, then functional mode again
        test_mode_traffic(40);
        for (int i = 0; i < 40; i++)
-@@ -1886,6 +2453,8 @@
+@@ -1886,6 +2462,8 @@
      if (feed_left > 0 && run.longest_stream() <= 120) begin
        run.emit(run.fed_bucket());
        feed_left--;

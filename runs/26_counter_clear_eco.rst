@@ -170,6 +170,27 @@ the die is the same):
   layout. Release 1.1's routed DEF reads 54.0%, and the ECO adds 5,088 um2.
   It stays open in ``signoff/pending``.
 
+Weaknesses found
+----------------
+
+- The interface's dating rule does not hold for a hit that waits in its
+  link's output register for the base to be set, with `hit<k>_ready` high:
+  the RTL counts it when the sorter takes it. A case outside the bench (first
+  markers far apart, one hit on link 1 transferred before the clear's window
+  and dropped once the base was set) read DROP1 = 1 after the clear, where
+  the rule gives 0. The bench makes no clear during such a wait. Neither the
+  specification nor the RTL was changed; the item stands in
+  ``signoff/pending``.
+- One hand-made mutant of the new logic escapes the bench: the snapshot
+  loading the request in place of the acknowledge shows only when a
+  snapshot load falls in the one cycle between the cut and the clear.
+- The mutant draw meets its bar exactly (26 of 30); a bench variant whose
+  random streams shifted caught 25, missing a release 1.1 clock-gate mutant.
+- The `reg_rst_n` case whose request is dropped never occurs in functional
+  mode, because the register domain's synchronous reset asserts two edges
+  late and the request has always left by then; the bench accepts either
+  outcome.
+
 Not run
 -------
 
