@@ -98,8 +98,11 @@ route-gate-eco: $(ECO_TOP)/11_eco_clear_shift.odb
 # FLOORPLAN AND UTILIZATION
 # The ECO has no placement stage of its own: the check reads its routed DEF, whose fill cells count
 # neither as cells nor in the channels.
-check-eco: $(ECO_TOP)/final.odb
-	set -o pipefail; LEVEL=savu_tf_eco DEF=$(ECO_TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+# Utilization is judged as placed: release 1.1's placed cells and the cells that the ECO added
+# (scripts/check_floorplan.tcl); the routed figure is printed beside it.
+check-eco: $(ECO_TOP)/final.odb $(TOP)/6_place.odb $(TOP)/11_eco_shift.odb
+	set -o pipefail; LEVEL=savu_tf_eco DEF=$(ECO_TOP)/final.def PLACED_DEF=$(TOP)/6_place.def \
+	  START_DEF=$(TOP)/11_eco_shift.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO_TOP)/check_floorplan.log | grep "^check_floorplan"
 
 # SCAN

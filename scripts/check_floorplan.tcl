@@ -117,6 +117,69 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# An ECO has no placement of its own: its new cells go into the routed start. Its utilization is
+# judged as the placed design it stands for: the placed design of the start's own run (PLACED_DEF),
+# as that run's check counts it, and every cell that the ECO added (absent from START_DEF). Cells that
+# the start's run added after placement (tree, repairs, diodes) stay out, as they do in that run's
+# check; the routed figure, all cells counted, is printed beside it.
+proc def_components {file} {
+  set components [dict create]
+  set in 0
+  set fh [open $file]
+  while {[gets $fh line] >= 0} {
+    if {!$in} {
+      if {[string match "COMPONENTS *" $line]} { set in 1 }
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} { dict set components $name $master }
+  }
+  close $fh
+  if {!$in || [dict size $components] == 0} {
+    error "check_floorplan: $file holds no components"
+  }
+  return $components
+}
+
+proc counted_cell {master} {
+  expr {![$master isBlock] && ![string match sg13g2_fill* [$master getName]] \
+    && ![string match sg13g2_decap* [$master getName]]}
+}
+
+proc master_area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+set eco_measure [expr {[info exists ::env(PLACED_DEF)] && [info exists ::env(START_DEF)]}]
+if {$eco_measure} {
+  set placed_area 0.0
+  dict for {name master_name} [def_components $::env(PLACED_DEF)] {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+      error "check_floorplan: master $master_name of $name in $::env(PLACED_DEF) is not in the libraries"
+    }
+    if {[counted_cell $master]} {
+      set placed_area [expr {$placed_area + [master_area $master]}]
+    }
+  }
+  set start [def_components $::env(START_DEF)]
+  set added 0
+  set added_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![counted_cell $master]} continue
+    # The DEF escapes the hierarchy's separators; the database may not.
+    set name [$inst getName]
+    if {[dict exists $start $name] || [dict exists $start [string map {/ \\/ [ \\[ ] \\]} $name]]} continue
+    incr added
+    set added_area [expr {$added_area + [master_area $master]}]
+  }
+  if {$added == 0} {
+    error "check_floorplan: the database holds no cell that $::env(START_DEF) lacks"
+  }
+  set routed_area $cell_area
+  set cell_area [expr {$placed_area + $added_area}]
+}
 set placeable [expr {[box_area $core] - $engine_area}]
 if {[llength $keep_out]} {
   set placeable [expr {$placeable - [overlap_area $core {*}$keep_out]}]
@@ -126,6 +189,10 @@ set target [expr {100.0 * $utilization}]
 verdict utilization [expr {$percent >= $target - $below && $percent <= $target + $above}] \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, placeable %.0f um2; target %.0f%%, %.0f below to %.0f above)" \
     $percent $cell_area $macro_area $placeable $target $below $above]
+if {$eco_measure} {
+  puts [format "check_floorplan: INFO utilization as placed: the start's placed design %.0f um2 and %d added cells %.0f um2; routed, all cells: %.1f%%" \
+    $placed_area $added $added_area [expr {100.0 * ($routed_area + $macro_area) / $placeable}]]
+}
 
 # MACRO ORIENTATION
 # SRAM pins lie along one long edge, so only N and FS face them to a channel; engines are N or mirrored.
