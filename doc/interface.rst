@@ -429,14 +429,42 @@ are not changed, and no BIST run starts. The request does not travel in the
 configuration image.
 
 An event is a word that a counter counts: a dropped word, a hit beyond
-`SLOTS` or a bad marker. It is dated by the `clk` edge of its transfer on the
-hit link. A word that waits in a stalled link's input registers is dated by
-the edge at which the link raises `hit<k>_ready` again. For each request there
-is one `clk` edge C, after the `reg_clk` edge that raises the request's
-`reg_ack` and at most 24 `reg_clk` cycles after it, at which all 18 counters
-are cut together: every event dated at or before C is cleared, and every
-event dated after C is counted. A counter that saturated before C counts
-again from 0.
+`SLOTS` or a bad marker. Its date is a `clk` edge of its hit link, as the
+table below gives. The sorter takes every marker, and every word in the drop
+state, as it arrives, and a hit as it arrives unless rule 4 of "Bucket
+sorting" holds it back. A held hit waits in the link's input register with
+`hit<k>_ready` still high. The next word of the link, if it is transferred
+while the hit is held, waits in a second register, and `hit<k>_ready` is low
+from the cycle after that transfer until the held hit is taken. That word is
+a marker or a hit of the same bucket, so it is never held in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Dated by
+   * - taken as it arrives
+     - the edge of its transfer
+   * - held, with the next word of its link transferred while it is held
+     - the edge before the one at which `hit<k>_ready` rises again
+   * - that next word
+     - the edge at which `hit<k>_ready` rises again
+   * - held, with no word of its link transferred while it is held
+     - an edge after its transfer and before the next transfer on its link,
+       which the ports do not show
+
+A held hit makes an event only when it waited for the base on a link whose
+first marker lies behind the base, and is dropped once the base is set
+(possible only when the six first markers span 2^15 or more). A hit held for
+its bucket to enter the ring is always written. While no word follows such a
+dropped hit, a cut that falls after its transfer can either clear its event
+or count it.
+
+For each request there is one `clk` edge C, after the `reg_clk` edge that
+raises the request's `reg_ack` and at most 24 `reg_clk` cycles after it, at
+which all 18 counters are cut together: every event dated at or before C is
+cleared, and every event dated after C is counted. A counter that saturated
+before C counts again from 0.
 
 No request is lost, whatever the timing of the writes. A request written while
 an earlier one still waits to be sent to the main domain merges into it, and
