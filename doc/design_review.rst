@@ -203,7 +203,7 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
        the routed top of release 1.1.
      - the patched bench's clear cases in `test=edges`, `config`, `resets`
        and `bist`; the ECO configuration's whole sign-off run
-     - open
+     - pass
    * - E1
      - A clear carried in the configuration image is lost. The image is sent
        only when it changes and a write during a transfer is carried only as
@@ -216,7 +216,7 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
        written after that gets a clear of its own.
      - bench: a request written twice, one during an image transfer, one
        while another is pending, a clear during BIST that starts no BIST run
-     - open
+     - pass
    * - E2
      - A reset of one domain alone clears the counters unasked. With a toggle
        handshake, `reg_rst_n` alone returns the request toggle to 0 after a
@@ -228,7 +228,7 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
        main side acknowledges the level that it finds without a clear.
      - bench: each reset alone while a request is pending, and `reg_rst_n`
        alone after a completed clear, at the minimum reset length
-     - open
+     - pass
    * - E3
      - A clear timed in internal cycles cannot be tested at the ports, and a
        done flag that crosses apart from the snapshot can arrive with a
@@ -240,8 +240,10 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
        falls only once it has arrived. The cycle priority of a clear over an
        event is an assertion in the patched RTL.
      - bench: events on every link around the window, a counter read in the
-       access right after `CLEAR_BUSY` reads 0; the assertion
-     - open
+       access right after `CLEAR_BUSY` reads 0, a test-mode sweep of six
+       requests through the snapshot handshake, a clear while hits wait for
+       the base; the assertion
+     - pass
    * - E4
      - The ECO cannot keep every start cell in place if it starts from the
        filled database, or if its repair legalizes the whole design and
@@ -253,7 +255,7 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
        removed.
      - the ECO configuration's `frozen` check and its goals of no cell moved
        or removed; the stage's own count
-     - open
+     - pass
    * - E5
      - An ECO configuration under its own name might carry targets that no
        lock holds.
@@ -261,7 +263,7 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
      - The ECO configuration includes the locked `savu_tf` limits unchanged,
        and its own targets are goals on the `frozen` figures.
      - the ECO configuration's lock and goals checks
-     - open
+     - pass
 
 The first review also noted that the macros' input hold times reach about
 1 ns at the slow corner. This is not a fault of the plan. Area for hold delay

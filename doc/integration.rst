@@ -12,6 +12,55 @@ derived in the Savu-TF plan.
 Figures below come from the clean-checkout run of release 1.1
 (``runs/25_shift_reset.rst``), unless a section names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the counter clear of the Savu-TF interface,
+section "Counter clear (release 1.2)", added to the routed top as an ECO.
+The outline, the keep-out, every port and pin position, the engines and the
+macros are those of release 1.1, and no cell of release 1.1 moved. The top's
+views of release 1.2 are gathered by ``make handoff`` in
+``build/handoff/savu_tf_eco/`` (file names as release 1.1's, `savu_tf.*`),
+and the engine's are unchanged. Release 1.1's own top views stay available
+through ``make handoff-top``.
+
+For integration the release differs in these points:
+
+- `CLEAR` (0x06) is a new register. Software writes 1 to it, polls until
+  `CLEAR_BUSY` reads 0 (at most 32 `reg_clk` cycles), and every later read
+  of a counter then shows only events after the cut.
+- The ECO's seven flops joined two of the top's chains: the one on
+  `scan_in_top[0]` holds 792 flops (788 in release 1.1) and the `reg_clk`
+  chain on `scan_in_top[8]` holds 472 (469). The other chains and every
+  engine chain are unchanged. The scan chain description in the hand-off
+  views gives the new order.
+- The top's timing and drop figures are those below. The other sections
+  give release 1.1's figures, and their budgets and clock insertion were not
+  measured again on release 1.2's top.
+
+The figures of release 1.2 come from the clean-checkout run of
+``runs/27_release_1_2_signoff.rst``. The top's own sign-off gives setup
++0.496 ns (func and bist, slow) and +0.942 ns of recovery in shift, and
+hold +0.130 ns (func and bist, fast) and +0.111 ns in shift (fast), where
+the new path from `reg_write` into the clear's request register is the
+tightest. Flat timing across the hierarchy gives, in ns:
+
+======  ======  =====  =====  ==================
+Mode    Corner  Setup  Hold   Top's own sign-off
+======  ======  =====  =====  ==================
+func    slow    0.389  0.336  0.496 / 0.364
+func    fast    2.811  0.117  2.792 / 0.130
+bist    slow    0.389  0.336  0.496 / 0.364
+bist    fast    2.811  0.117  2.792 / 0.130
+shift   slow    0.324  0.273  0.942 / 0.273
+shift   fast    4.328  0.111  4.538 / 0.111
+======  ======  =====  =====  ==================
+
+The written SDCs of the ECO's top read back within 1.8 ps of its sign-off
+figures. The top's static drop is 0.314% on VDD and 0.336% on VSS in
+functional mode, and 0.318% and 0.344% in BIST mode. `clk` port skew at the
+slow corner is 0.087 ns.
+
 Views
 -----
 

@@ -191,6 +191,11 @@ Weaknesses found
   late and the request has always left by then; the bench accepts either
   outcome.
 
+The first two items were settled after this record: the interface now dates
+a hit held by rule 4 by the edge at which the sorter takes it, the bench
+clears while hits wait for the base, and a test-mode sweep catches the
+snapshot mutant (``runs/27_release_1_2_signoff.rst``).
+
 Not run
 -------
 

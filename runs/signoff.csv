@@ -32,3 +32,20 @@ savu_tf,setup_slack_ns,0.706099
 savu_tf,synth_cells,26855
 savu_tf,timed_endpoints,59571
 savu_tf,wire_length_um,4.77593e+06
+savu_tf_eco,bench_bist_cycles,5144
+savu_tf_eco,bench_cycles_per_bucket,6.98
+savu_tf_eco,bench_engine_bucket_cycles,81
+savu_tf_eco,bench_full_cycles_per_bucket,21.81
+savu_tf_eco,cell_area_um2,739243
+savu_tf_eco,core_area_um2,8.42547e+06
+savu_tf_eco,die_area_um2,8.54441e+06
+savu_tf_eco,excepted_endpoints,11284
+savu_tf_eco,exceptions,23
+savu_tf_eco,hold_slack_ns,0.110955
+savu_tf_eco,max_delays_ns,7.4
+savu_tf_eco,period_ns,7.407
+savu_tf_eco,power_mw,148.804
+savu_tf_eco,setup_slack_ns,0.495853
+savu_tf_eco,synth_cells,28016
+savu_tf_eco,timed_endpoints,59625
+savu_tf_eco,wire_length_um,4.95272e+06
