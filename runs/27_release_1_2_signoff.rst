@@ -80,11 +80,13 @@ Verdicts
    SIGNOFF PASS savu_tf: 30 passed; not applicable: lock, frozen, rebuilt, faults                  (--release)
    SIGNOFF FAIL savu_tf_eco (not signed off): 29 passed; failed: lvs; ...                          (ca3a113, stale pending row)
    SIGNOFF PASS savu_tf_eco: 30 passed; not applicable: lock, rebuilt, faults, record              (af31075)
+   SIGNOFF PASS savu_tf_eco: 31 passed; not applicable: lock, rebuilt, faults                      (af31075, --release)
 
 The ECO's runs at ``af31075`` used a third clone of that commit whose build
 folder took copies of the first clone's engine, top, ECO and engine sign-off
 results, after which ``make eco-src`` applied that commit's patches. The
-whole run took 55 minutes (DRC 3,231 s) and wrote the ECO's figures to
+whole run took 55 minutes (DRC 3,231 s), the release run that followed it
+29 minutes (21:20 to 21:49), and the whole run wrote the ECO's figures to
 ``runs/signoff.csv`` (``--record``), which equal those of the failed run at
 ``ca3a113`` digit for digit. In it lvs passed 11 of 11 items, the engine
 inside read as passed in its own run. Since the third clone carried the
@@ -233,9 +235,6 @@ the test-mode sweep catches it.
 Open
 ----
 
-- The ECO's ``--release`` run at ``af31075`` started at 21:20 and had not
-  ended when this record was written (its checks up to ir had passed);
-  ``signoff/pending`` keeps the row ``release_1_2_clean_signoff`` for it.
 - ``make signoff`` of ``ca3a113`` ended with a failure status, because of
   the stale pending row. The ECO's whole and release runs that sign release
   1.2 off ran at ``af31075`` on a copy of that build, not in a fresh

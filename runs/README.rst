@@ -255,7 +255,7 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - 485 cells added, none moved or removed
    * - 27_release_1_2_signoff
      - both, top (ECO)
-     - clean-checkout make signoff of ca3a113 (engine and release 1.1 top SIGNOFF PASS, plain and release; ECO and every own check on its layout), the ECO's whole and release runs again at af31075 after a stale pending row went: ECO SIGNOFF PASS, its release run not yet ended
+     - clean-checkout make signoff of ca3a113 (engine and release 1.1 top SIGNOFF PASS, plain and release; ECO and every own check on its layout), the ECO's whole and release runs again at af31075 after a stale pending row went: ECO SIGNOFF PASS, plain and release
      - +0.389 engine, +0.706 top 1.1, +0.496 top 1.2, +0.324 flat (shift)
      - 0
      - +0.070 engine, +0.130 top 1.1, +0.111 top 1.2, +0.111 flat (shift)
