@@ -128,4 +128,4 @@ ci-lanes: function-top function-engine ci-layout
 # engine write the same copies of the kit's SRAM views (build/savu_engine/kit). Make before 4.4 reads
 # this as .NOTPARALLEL for the whole run, which is slower but still correct.
 .NOTPARALLEL: ci-layout
-ci-layout: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-eco
+ci-layout: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-eco eco-bench-case

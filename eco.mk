@@ -103,5 +103,32 @@ eco-stage-case: $(TOP)/11_eco_shift.odb tests/cases/eco_moves_start_cell.patch
 	  || { tail -5 build/eco-case/stage.log; echo "eco stage case: no failure at the start cell check"; exit 1; }
 	@echo "eco stage case: fails as expected"
 
+# BAD-INPUT CASE OF THE PATCHED BENCH
+# A copy of the patched RTL whose clear snapshot loads the synchronized request in place of the
+# acknowledge, so that CLEAR_BUSY can fall with counters snapped before the cut. The patched bench's
+# +test=resets run, alone, must fail in its test-mode sweep. The bench runs through the macro probe's
+# script, which also fails on any bench failure.
+.PHONY: eco-bench-case
+ECO_BENCH_CASE := build/eco-bench-case
+
+eco-bench-case: $(ECO)/design.json tests/cases/eco_clear_snapshot_request.patch
+	rm -rf $(ECO_BENCH_CASE)
+	mkdir -p $(ECO_BENCH_CASE)
+	cp -r $(ECO)/rtl $(ECO_BENCH_CASE)/
+	patch -s -p1 -d $(ECO_BENCH_CASE) < tests/cases/eco_clear_snapshot_request.patch
+	jq '.files |= map(sub("^$(ECO)/rtl/"; "$(ECO_BENCH_CASE)/rtl/")) | .bench.plusargs |= map(select(. == "+test=resets"))' \
+	  $(ECO)/design.json > $(ECO_BENCH_CASE)/design.json
+	test "$$(jq '.bench.plusargs | length' $(ECO_BENCH_CASE)/design.json)" = 1 \
+	  || { echo "eco bench case: the bench has no +test=resets run"; exit 1; }
+	jq -r '.files[]' $(ECO_BENCH_CASE)/design.json | grep -qx "$(ECO_BENCH_CASE)/rtl/cfg_sync.v" \
+	  || { echo "eco bench case: the design does not read the patched cfg_sync.v"; exit 1; }
+	if PROBE_DESIGN=$(ECO_BENCH_CASE)/design.json tools/probe.sh $(ECO_BENCH_CASE)/out $(ECO_BENCH_CASE)/rtl \
+	  > $(ECO_BENCH_CASE)/probe.log 2>&1; then \
+	  echo "eco bench case: the patched bench passed with the snapshot loading the request"; exit 1; \
+	fi
+	grep -h -m 1 "^BENCH FAIL.*test mode sweep" $(ECO_BENCH_CASE)/out/run.*.log | head -1 | grep . \
+	  || { tail -5 $(ECO_BENCH_CASE)/probe.log; echo "eco bench case: no failure in the test-mode sweep"; exit 1; }
+	@echo "eco bench case: fails as expected"
+
 # Views, own checks and hand-off of the ECO's top
 include eco_checks.mk
