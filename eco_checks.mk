@@ -68,15 +68,37 @@ sdc-eco: $(ECO_SDCS)
 readback-eco: $(ECO_SDCS) $(ECO_TOP)/savu_tf.v $(ENGINE_VIEWS)
 	scripts/readback_timing.py savu_tf --build savu_tf_eco --run $(ECO_RUN)
 
+# ENGINE BUDGETS ON THE ECO'S TOP
+# What the ECO's routed top gives each engine port group, measured as budgets-engine measures it on
+# release 1.1's top (flow/budgets.tcl, one mode and corner a session, the top's own extraction), in
+# build/savu_tf_eco/budgets. The engine alone is unchanged, so its sessions are release 1.1's.
+ECO_BUDGETS := $(foreach mode,$(MODES),$(ECO_TOP)/budgets/$(mode).txt)
+
+define eco_budget_rules
+$(ECO_BUDGETS) &: $(ECO_TOP)/final.odb $(ECO_VIEWS) $(ECO_SDCS) $(ENGINE_BUDGETS) flow/budgets.tcl scripts/budgets.py \
+  $(FLOW_LIB) $(ECO_SETUP)
+	rm -rf $(ECO_TOP)/budgets
+	mkdir -p $(ECO_TOP)/budgets/raw
+	cp $(ENGINE)/budgets/raw/*_savu_engine.tsv $(ECO_TOP)/budgets/raw/
+	$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),MODE=$(mode) CORNER=$(corner) \
+	  BUDGET_OUT=$(ECO_TOP)/budgets/raw/$(mode)_$(corner)_savu_tf.tsv \
+	  $$(call pnr_views_stage,savu_tf_eco,flow/budgets.tcl,$(ECO_TOP)/budgets/raw/$(mode)_$(corner)_savu_tf)
+	))python3 scripts/budgets.py --raw $(ECO_TOP)/budgets/raw --out $(ECO_TOP)/budgets --top savu_tf_eco
+endef
+
+$(eval $(eco_budget_rules))
+
+.PHONY: budgets-eco
+budgets-eco: $(ECO_BUDGETS)
+
 # HAND-OFF
 # Release 1.2's top: the ECO's GDS, abstract, timing models, netlist, parasitics, written constraints of
-# every mode, scan chain description and readback, with a manifest, in a folder of its own. `make
-# handoff` gives it with the engine's; release 1.1's top stays `make handoff-top`. The engine's budgets
-# (scripts/budgets.py, in handoff-engine) stay computed from release 1.1's routed top: the ECO adds its
-# logic by the counters and the register port and changes nothing at the engines' pins. Of the 780 nets
-# at the engines' pins, sign-off's extraction of the ECO's layout gives 775 the same capacitance as
-# release 1.1's and 5 at most 1.6 fF more, from new neighbours.
-handoff-eco: $(ECO_TOP)/final.gds $(ECO_VIEWS) $(ECO_SDCS) $(ECO_SCAN_CHAINS) readback-eco
+# every mode, scan chain description, readback and the engine budgets that it gives, with a manifest, in
+# a folder of its own. `make handoff` gives it with the engine's; release 1.1's top stays `make
+# handoff-top`. The engine's own hand-off keeps the budgets measured on release 1.1's top; the ECO's new
+# flops on the clock tree and its new neighbours of the engines' nets move them by a few ps, so release
+# 1.2's are measured again and travel with its top.
+handoff-eco: $(ECO_TOP)/final.gds $(ECO_VIEWS) $(ECO_SDCS) $(ECO_SCAN_CHAINS) $(ECO_BUDGETS) readback-eco
 	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)/sdc
 	cp $(ECO_TOP)/final.gds $(ECO_HANDOFF)/savu_tf.gds
@@ -84,6 +106,7 @@ handoff-eco: $(ECO_TOP)/final.gds $(ECO_VIEWS) $(ECO_SDCS) $(ECO_SCAN_CHAINS) re
 	$(foreach corner,$(CORNERS),cp $(ECO_TOP)/parasitics/views_$(corner).spef $(ECO_HANDOFF)/savu_tf_$(corner).spef;)
 	$(foreach mode,$(MODES),cp $(ECO_TOP)/sdc/$(mode).sdc $(ECO_HANDOFF)/sdc/savu_tf_$(mode).sdc;)
 	cp $(ECO_SCAN_CHAINS) $(ECO_HANDOFF)/
+	mkdir -p $(ECO_HANDOFF)/budgets && cp $(ECO_BUDGETS) $(ECO_HANDOFF)/budgets/
 	cp $(ECO_TOP)/readback/summary.tsv $(ECO_HANDOFF)/readback.tsv
 	scripts/manifest.sh $(ECO_HANDOFF)
 

@@ -98,12 +98,12 @@ def uncertainties(path, clock):
 # ONE MODE
 # Delays count from the mean of the early and late rising-edge arrival at each engine's clock pin.
 # Output delays leave out the clock uncertainty, which the engine's own constraints add again.
-def mode_budget(raw, sdc_folder, mode):
+def mode_budget(raw, sdc_folder, mode, top_build):
     slow_clocks, slow_pins = top_pins(raw, mode, SLOW)
     fast_clocks, fast_pins = top_pins(raw, mode, FAST)
     clock = next(iter(slow_clocks.values()))["clock"]
     period = next(iter(slow_clocks.values()))["period"]
-    margins = uncertainties(sdc_folder / "savu_tf" / "sdc" / f"{mode}.sdc", clock)
+    margins = uncertainties(sdc_folder / top_build / "sdc" / f"{mode}.sdc", clock)
     slow_latency, slow_slacks = engine_alone(raw, mode, SLOW)
     fast_latency, fast_slacks = engine_alone(raw, mode, FAST)
     allowed = engine_allowances(sdc_folder / "savu_engine" / "sdc" / f"{mode}.sdc")
@@ -172,8 +172,8 @@ def mode_budget(raw, sdc_folder, mode):
         rows.append(row)
 
     header = [
-        f"# savu_engine port budgets in {mode} mode, given by the routed savu_tf (build/savu_tf/final.odb, its own "
-        f"extraction)",
+        f"# savu_engine port budgets in {mode} mode, given by the routed savu_tf (build/{top_build}/final.odb, its "
+        f"own extraction)",
         f"# clock {clock}, period {period:g} ns; delays in ns from the mean rising-edge arrival at the engine's clk "
         f"pin, loads in pF",
         "# delay_max and the setup margins at the slow corner, delay_min and the hold margins at the fast corner, "
@@ -194,10 +194,12 @@ def main():
     parser = argparse.ArgumentParser(description="Gather the engine's port budgets from the budget sessions.")
     parser.add_argument("--raw", type=Path, default=ROOT / "build" / "savu_engine" / "budgets" / "raw")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "savu_engine" / "budgets")
+    parser.add_argument("--top", default="savu_tf",
+                        help="the top's build folder under build/: savu_tf, or savu_tf_eco for release 1.2")
     arguments = parser.parse_args()
     try:
         for mode in MODES:
-            text = mode_budget(arguments.raw, ROOT / "build", mode)
+            text = mode_budget(arguments.raw, ROOT / "build", mode, arguments.top)
             (arguments.out / f"{mode}.txt").write_text(text)
             print(f"budgets: {arguments.out / (mode + '.txt')}")
     except (BudgetError, OSError, ValueError) as error:
