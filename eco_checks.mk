@@ -15,7 +15,7 @@ ECO_HANDOFF := build/handoff/savu_tf_eco
 ECO_RUN := savu_tf_eco
 
 .PHONY: views-eco scan-chains-eco sdc-eco readback-eco handoff-eco
-.PHONY: route-gate-eco check-eco scan-eco xcheck-eco probe-netlist-eco flat-eco antenna-eco signoff-eco-bist
+.PHONY: route-gate-eco check-eco scan-eco xcheck-eco probe-netlist-eco flat-eco trace-clock-eco antenna-eco signoff-eco-bist
 
 # VIEWS
 # One corner a session, as the top's. The ECO's settings source the top's, so both count in the stamp.
@@ -149,6 +149,32 @@ probe-netlist-eco: $(ECO_TOP)/savu_tf.v $(ENGINE)/savu_engine.v $(ECO)/design.js
 # flat, in every mode and corner (results in build/flat-eco/savu_tf).
 flat-eco:
 	FLAT_LEVEL_RUN=$(ECO_RUN) FLAT_RESULTS=build/flat-eco scripts/flat_timing.sh savu_tf savu_engine
+
+# CLOCK TRACE
+# reg_clk's insertion on the ECO's top against release 1.1's, flat at the slow corner in func: the
+# clock path cell by cell to each layout's earliest and latest reg_clk register and to one register of
+# both, the load of the tree's nets on that path in both sign-off extractions with the nets that couple
+# to them most, and whether those nets' wires changed (results in build/trace-clock-eco). A trace for
+# the integration notes, not a check.
+TRACE_CLOCK := reg_clk
+TRACE_PIN := u_cfg_sync.status_reg[170]$$_DFFE_PP0P_/CLK
+TRACE_NETS := _00884_ clknet_0__00884_ clknet_2_0_0__00884_ clknet_3_4_0__00884_ clknet_4_9__f__00884_ \
+  clknet_leaf_53__00884_
+TRACE_SPEF := parasitics/slow_1p08V_125C.spef
+trace-clock-eco:
+	mkdir -p build/trace-clock-eco
+	for run in savu_tf $(ECO_RUN); do \
+	  FLAT_LEVEL=savu_tf FLAT_LEVEL_RUN=$$run FLAT_BLOCKS=savu_engine FLAT_RESULTS=build/trace-clock-eco/flat.$$run \
+	    TRACE_CLOCK=$(TRACE_CLOCK) TRACE_PIN='$(TRACE_PIN)' TRACE_OUT=build/trace-clock-eco/$$run \
+	    sta -no_splash -threads 1 -exit scripts/clock_path.tcl > build/trace-clock-eco/$$run.log 2>&1 & \
+	done; \
+	status=0; for job in 1 2; do wait -n || status=1; done; \
+	grep -h '^clock_path' build/trace-clock-eco/savu_tf.log build/trace-clock-eco/$(ECO_RUN).log; \
+	grep -h -m 1 '^Error' build/trace-clock-eco/savu_tf.log build/trace-clock-eco/$(ECO_RUN).log; \
+	[ $$status -eq 0 ]
+	set -o pipefail; scripts/spef_net.py --def $(TOP)/final.def $(ECO_TOP)/final.def \
+	  build/signoff/savu_tf/$(TRACE_SPEF) build/signoff/$(ECO_RUN)/$(TRACE_SPEF) $(TRACE_NETS) \
+	  | tee build/trace-clock-eco/nets.txt
 
 # ANTENNAS
 # The stricter deck on the ECO's GDS, whose top cell stays savu_tf (results in build/antenna/savu_tf_eco).
