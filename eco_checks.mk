@@ -153,13 +153,16 @@ flat-eco:
 # CLOCK TRACE
 # reg_clk's insertion on the ECO's top against release 1.1's, flat at the slow corner in func: the
 # clock path cell by cell to each layout's earliest and latest reg_clk register and to one register of
-# both, the load of the tree's nets on that path in both sign-off extractions with the nets that couple
-# to them most, and whether those nets' wires changed (results in build/trace-clock-eco). A trace for
-# the integration notes, not a check.
+# both, the load of the tree's nets on those paths in both sign-off extractions with the nets that
+# couple to them most, and which nets of the tree and of those neighbours are new or have other wires
+# (results in build/trace-clock-eco). A trace for the integration notes, not a check.
 TRACE_CLOCK := reg_clk
 TRACE_PIN := u_cfg_sync.status_reg[170]$$_DFFE_PP0P_/CLK
+# The nets on the paths to the earliest register (clkbuf_3_4_0 on) and the latest (clkbuf_3_2_0 on) of
+# the ECO's top, and a pattern for every net of the tree, the ECO's new leaf net included.
 TRACE_NETS := _00884_ clknet_0__00884_ clknet_2_0_0__00884_ clknet_3_4_0__00884_ clknet_4_9__f__00884_ \
-  clknet_leaf_53__00884_
+  clknet_leaf_53__00884_ clknet_3_2_0__00884_ clknet_4_4__f__00884_ clknet_leaf_26__00884_
+TRACE_TREE := __00884_$$|^eco_clear_clock
 TRACE_SPEF := parasitics/slow_1p08V_125C.spef
 trace-clock-eco:
 	mkdir -p build/trace-clock-eco
@@ -172,7 +175,7 @@ trace-clock-eco:
 	grep -h '^clock_path' build/trace-clock-eco/savu_tf.log build/trace-clock-eco/$(ECO_RUN).log; \
 	grep -h -m 1 '^Error' build/trace-clock-eco/savu_tf.log build/trace-clock-eco/$(ECO_RUN).log; \
 	[ $$status -eq 0 ]
-	set -o pipefail; scripts/spef_net.py --def $(TOP)/final.def $(ECO_TOP)/final.def \
+	set -o pipefail; scripts/spef_net.py --def $(TOP)/final.def $(ECO_TOP)/final.def --tree '$(TRACE_TREE)' \
 	  build/signoff/savu_tf/$(TRACE_SPEF) build/signoff/$(ECO_RUN)/$(TRACE_SPEF) $(TRACE_NETS) \
 	  | tee build/trace-clock-eco/nets.txt
 

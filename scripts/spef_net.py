@@ -2,7 +2,8 @@
 """Capacitance of named nets in two SPEF files: total, to ground and coupled, and the other nets that
 couple most, with the SPEF's C_UNIT applied. Written to find what changed a clock net's load between
 two extractions (make trace-clock-eco). With --def, also whether each net's pins and routed wires in
-two DEF files are the same. Fails on a net missing from any file, or on a SPEF without C_UNIT or name
+two DEF files are the same, and with --tree REGEX, the same for every net whose name matches, such as
+the nets of one clock tree. Fails on a net missing from any file, or on a SPEF without C_UNIT or name
 map."""
 import argparse
 import collections
@@ -69,7 +70,7 @@ def read(path, wanted):
     return unit, found
 
 
-def routes(path, wanted, optional=()):
+def routes(path, wanted, optional=(), pattern=None):
     found = {}
     with open(path) as layout:
         in_nets = False
@@ -89,7 +90,7 @@ def routes(path, wanted, optional=()):
                 text = []
             text.append(stripped)
             if stripped.endswith(";"):
-                if name in wanted or name in optional:
+                if name in wanted or name in optional or (pattern and pattern.search(name)):
                     found[name] = " ".join(text)
                 name = None
     missing = sorted(set(wanted) - set(found))
@@ -106,12 +107,36 @@ def main():
     parser.add_argument("--top", type=int, default=5, help="coupled nets listed per net")
     parser.add_argument("--def", dest="layouts", nargs=2, metavar=("BEFORE", "AFTER"),
                         help="DEF files whose pins and wires of each net are compared")
+    parser.add_argument("--tree", metavar="REGEX", help="with --def: compare every net that matches")
     args = parser.parse_args()
+    if args.tree and not args.layouts:
+        parser.error("--tree needs --def")
+    pattern = re.compile(args.tree) if args.tree else None
     wanted = set(args.nets)
     unit_a, before = read(args.before, wanted)
     unit_b, after = read(args.after, wanted)
     coupled = {other for net in args.nets for other, _ in after[net]["coupled"].most_common(args.top)}
-    layouts = [routes(path, wanted, coupled) for path in args.layouts] if args.layouts else None
+    layouts = [routes(path, wanted, coupled, pattern) for path in args.layouts] if args.layouts else None
+    if pattern:
+        tree = [sorted(n for n in layout if pattern.search(n)) for layout in layouts]
+        if not tree[0]:
+            sys.exit(f"spef_net: no net matches {args.tree} in {args.layouts[0]}")
+        kinds = collections.defaultdict(list)
+        for net in sorted(set(tree[0]) | set(tree[1])):
+            if net not in layouts[0]:
+                kinds["new"].append(net)
+            elif net not in layouts[1]:
+                kinds["removed"].append(net)
+            elif layouts[0][net] == layouts[1][net]:
+                kinds["same"].append(net)
+            elif layouts[0][net].split("+ ROUTED")[0] == layouts[1][net].split("+ ROUTED")[0]:
+                kinds["same pins, wires changed"].append(net)
+            else:
+                kinds["pins changed"].append(net)
+        print(f"tree {args.tree}: {len(tree[0])} nets before, {len(tree[1])} after")
+        for kind in ("same", "same pins, wires changed", "pins changed", "new", "removed"):
+            names = kinds[kind]
+            print(f"  {kind}: {len(names)}" + (f" ({' '.join(names)})" if names and kind != "same" else ""))
     for net in args.nets:
         a, b = before[net], after[net]
         print(f"{net}: total {a['total'] * unit_a * 1e3:.1f} -> {b['total'] * unit_b * 1e3:.1f} fF, "
