@@ -241,8 +241,9 @@ Each is fixed in the Savu-TF interface, section "Counter clear (release
        event is an assertion in the patched RTL.
      - bench: events on every link around the window, a counter read in the
        access right after `CLEAR_BUSY` reads 0, a test-mode sweep of six
-       requests through the snapshot handshake, a clear while hits wait for
-       the base; the assertion
+       requests through the snapshot handshake, which fails on a copy whose
+       snapshot loads the request (``make eco-bench-case``), a clear while
+       hits wait for the base; the assertion
      - pass
    * - E4
      - The ECO cannot keep every start cell in place if it starts from the

@@ -34,12 +34,15 @@ For integration the release differs in these points:
   chain on `scan_in_top[8]` holds 472 (469). The other chains and every
   engine chain are unchanged. The scan chain description in the hand-off
   views gives the new order.
-- The top's timing and drop figures are those below. The other sections
-  give release 1.1's figures, and their budgets and clock insertion were not
-  measured again on release 1.2's top.
+- The top's timing, drop, budget and clock figures are those below. The
+  other sections give release 1.1's figures.
+- ``make handoff`` gives the engine budgets measured on release 1.2's top
+  in ``build/handoff/savu_tf_eco/budgets/`` (``make budgets-eco``); the
+  engine's own folder keeps those of release 1.1's top.
 
 The figures of release 1.2 come from the clean-checkout run of
-``runs/27_release_1_2_signoff.rst``. The top's own sign-off gives setup
+``runs/28_release_1_2_clean_signoff.rst`` (``6be7b8a``), which equal those
+of ``runs/27_release_1_2_signoff.rst``. The top's own sign-off gives setup
 +0.496 ns (func and bist, slow) and +0.942 ns of recovery in shift, and
 hold +0.130 ns (func and bist, fast) and +0.111 ns in shift (fast), where
 the new path from `reg_write` into the clear's request register is the
@@ -60,6 +63,34 @@ The written SDCs of the ECO's top read back within 1.8 ps of its sign-off
 figures. The top's static drop is 0.314% on VDD and 0.336% on VSS in
 functional mode, and 0.318% and 0.344% in BIST mode. `clk` port skew at the
 slow corner is 0.087 ns.
+
+Measured as in "Budgets" in that run (``make budgets-eco``), release 1.2's
+top reaches the engines' `clk`
+pins 6 to 7 ps later than release 1.1's at the slow corner (2.100 to
+2.342 ns in func) and 2 ps later at the fast one (0.823 to 0.920 ns). No
+port group's delay moves by more than 24 ps. The largest change is on
+`scan_out`, whose top side exceeds the split by 0.845 ns in func and bist
+(0.825 ns in release 1.1) with 24 ps less hold margin (0.188 ns).
+`bist_fail` leaves the top 0.740 ns of its share, and the least hold margin
+outside the engine is 65 ps (`cfg_win`).
+
+Flat timing of that run (slow corner, func) gives `clk` to the 6,315 top
+registers 3.419 to 3.594 ns after its pin, each engine's 3,533 registers
+within 0.149 ns, the four engines between 3.360 and 3.542 ns, all 20,447
+registers of both levels within 0.234 ns and the 16 top SRAMs within
+0.109 ns: 8 to 9 ps later than release 1.1's with the same spread. `reg_clk`
+reaches its 472 registers 1.162 to 1.211 ns after its pin, each of release
+1.1's 469 registers 48 to 87 ps later, a spread of 0.049 ns against
+0.019 ns; its port skew in the ECO's sign-off run is 0.030 ns against a
+limit of 1.5 ns. ``make trace-clock-eco`` on that run's build shows why: of
+the tree's 76 nets, 69 keep their pins and wires, one branch gained the
+ECO's leaf buffer for its three new registers and six were rerouted with
+the same pins, and the extracted load of the second-level net ahead of
+every `reg_clk` register, whose wires did not change, rises from 93.6 to
+134.2 fF at the slow corner, from new wires of the clear and start nets
+that the incremental route moved beside it. The crossings
+between `reg_clk` and `clk` are bounded without clock latency, so the shift
+moves no crossing's budget.
 
 Views
 -----

@@ -262,3 +262,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none short of tracks
      - 0 router, 0 DRC
      - 739,243 cells (ECO), 770,133 macros
+   * - 28_release_1_2_clean_signoff
+     - both, top (ECO)
+     - clean-checkout make signoff of 6be7b8a (design of 74b1d1d) in one script run on a machine with nothing built: engine, release 1.1 top and ECO SIGNOFF PASS, each plain and under the release bars, every own check on the ECO's layout and the hand-off with the engine budgets measured on the ECO's top; reg_clk's later insertion traced to new and rerouted wires beside its tree
+     - +0.389 engine, +0.706 top 1.1, +0.496 top 1.2, +0.324 flat (shift)
+     - 0
+     - +0.070 engine, +0.130 top 1.1, +0.111 top 1.2, +0.111 flat (shift)
+     - none short of tracks
+     - 0 router, 0 DRC
+     - 739,243 cells (ECO), 770,133 macros
