@@ -288,6 +288,10 @@ the run):
    eco bench case: fails as expected
    rc=0 secs=505
 
+The same entry point on a clean clone of ``22fa1ea``, the commit of this
+record's first version, passed in 366 s (6.1 minutes) on the machine with
+nothing else running.
+
 Open
 ----
 
