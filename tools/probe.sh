@@ -50,10 +50,13 @@ worst=-1
 while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
   log=$out/run.$name.log
-  poppy sim -f $out/files.f $options $plusargs +period_ns=$period > $log 2>&1 || true
+  # The simulator exits 1 on $error and on a failed assertion, also in the RTL.
+  code=0
+  poppy sim -f $out/files.f $options $plusargs +period_ns=$period > $log 2>&1 || code=$?
   figure=$(sed -n 's/^FIGURE bin_to_queue_cycles \(-\?[0-9]*\)$/\1/p' $log | tail -1)
   verdict=pass
-  if ! grep -q "^BENCH PASS" $log || grep -q "^BENCH FAIL\|^PROBE FAIL\|Error\|error:" $log || [ -z "$figure" ]; then
+  if [ $code -ne 0 ] || ! grep -q "^BENCH PASS" $log || grep -q "^BENCH FAIL\|^PROBE FAIL\|Error\|error:" $log \
+    || [ -z "$figure" ]; then
     verdict=FAIL
     status=1
   fi

@@ -27,8 +27,10 @@ endef
 # bounds and hold false paths between its two clock domains), so the model leaves them out and is
 # stricter than the constraints on those paths; the level that reads it sees them as timed paths.
 PNR_VIEWS_ALLOW_savu_tf := LPN-0006
-# The ECO of release 1.2 (flow/savu_tf_eco) writes the same top's views, with the same constraints.
+# The ECOs of release 1.2 (flow/savu_tf_eco) and 1.3 (flow/savu_tf_sync) write the same top's views,
+# with the same constraints.
 PNR_VIEWS_ALLOW_savu_tf_eco := $(PNR_VIEWS_ALLOW_savu_tf)
+PNR_VIEWS_ALLOW_savu_tf_sync := $(PNR_VIEWS_ALLOW_savu_tf)
 
 define pnr_views_stage
 	LEVEL=$(1) STAGE_SCRIPT=$(2) STAGE_CHECKS="" \
