@@ -334,3 +334,6 @@ clean-top:
 # Own checks, after the level folders are named
 include checks.mk
 include eco.mk
+include eco_sync.mk
+# Views, own checks and hand-off of an ECO's top
+include eco_checks.mk

@@ -1,8 +1,8 @@
 # FUNCTION
-# The bench, mutants and coverage of each level, and the bench of release 1.2's patched copy;
+# The bench, mutants and coverage of each level, and the bench of the ECOs' patched copies;
 # signoff/pending lists what is still open. The job counts are CI's share of the 15 cores (see
 # CONTINUOUS INTEGRATION below), and the top gets the most because its mutants take longest.
-.PHONY: function-top function-engine function-eco xcheck
+.PHONY: function-top function-engine function-eco function-sync xcheck
 
 FUNCTION_JOBS_TOP := 7
 FUNCTION_JOBS_ENGINE := 4
@@ -19,6 +19,10 @@ function-engine:
 function-eco: eco-src
 	signoff run signoff/savu_tf_eco.toml --only lock,design,bench -j $(FUNCTION_JOBS_ECO) \
 	  --out build/signoff/savu_tf_eco.bench
+
+function-sync: sync-src
+	signoff run signoff/savu_tf_sync.toml --only lock,design,bench -j $(FUNCTION_JOBS_ECO) \
+	  --out build/signoff/savu_tf_sync.bench
 
 # No control output may be unknown after reset, in a four-state run.
 xcheck:
@@ -103,12 +107,15 @@ flat-engine:
 flat:
 	scripts/flat_timing.sh savu_tf savu_engine
 
-# One session with no timed path across u_engine0's edge must stop at the boundary paths.
+# One session with no timed path across u_engine0's edge must stop at the boundary paths. It reads the
+# top's sign-off run that FLAT_CASE_RUN names (release 1.1's unless given).
 .PHONY: flat-boundary-case
+FLAT_CASE_RUN := savu_tf
 
 flat-boundary-case:
 	rm -rf build/flat-case
 	if FLAT_SDC=tests/flat/boundary_false.sdc FLAT_RESULTS=build/flat-case FLAT_LEVEL=savu_tf FLAT_BLOCKS=savu_engine \
+	  FLAT_LEVEL_RUN=$(FLAT_CASE_RUN) \
 	  scripts/flat_timing.sh --session func slow_1p08V_125C > build/flat-case.log 2>&1; then \
 	  echo "flat boundary case: the session passed with no path across u_engine0"; exit 1; \
 	fi
@@ -118,7 +125,7 @@ flat-boundary-case:
 
 # CONTINUOUS INTEGRATION
 # make ci builds three lanes side by side: the top's function check, the engine's, and the layout lane
-# with the short simulations and the patched bench. The layout sessions, synthesis and equivalence
+# with the short simulations and the bench of release 1.3's patched copy. The layout sessions, synthesis and equivalence
 # check take four threads each, as do the early runs, so the lanes' cores add up to 15.
 .PHONY: ci-lanes ci-layout
 
@@ -128,4 +135,5 @@ ci-lanes: function-top function-engine ci-layout
 # engine write the same copies of the kit's SRAM views (build/savu_engine/kit). Make before 4.4 reads
 # this as .NOTPARALLEL for the whole run, which is slower but still correct.
 .NOTPARALLEL: ci-layout
-ci-layout: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-eco eco-bench-case
+ci-layout: check-engine equiv-engine early-engine early-top-netlist xcheck probe probe-cases function-sync eco-bench-case \
+  sync-bench-case

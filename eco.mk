@@ -130,5 +130,3 @@ eco-bench-case: $(ECO)/design.json tests/cases/eco_clear_snapshot_request.patch
 	  || { tail -5 $(ECO_BENCH_CASE)/probe.log; echo "eco bench case: no failure in the test-mode sweep"; exit 1; }
 	@echo "eco bench case: fails as expected"
 
-# Views, own checks and hand-off of the ECO's top
-include eco_checks.mk

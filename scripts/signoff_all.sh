@@ -1,10 +1,19 @@
 #!/usr/bin/env bash
-# Every level from its RTL to GDS, the sign-off command on every configuration, the release runs, the
-# own checks and the hand-off views, one step after another: release 1.1's engine and top, then the ECO
-# of release 1.2 on that top. Every step runs even when an earlier one fails, and the script fails if
-# any did. Each step's status and wall time go to build/signoff/steps.tsv.
+# Every level from its RTL to GDS, the sign-off command on every configuration of the current release,
+# the release runs, the own checks and the hand-off views, one step after another: the engine, release
+# 1.1's top, the ECO of release 1.2 on it and the ECO of release 1.3 on that, whose layout is the top
+# that is signed off and handed off. With --earlier the sign-off runs and own checks of release 1.1's
+# top and release 1.2's ECO run too, as their own releases ran them. Every step runs even when an
+# earlier one fails, and the script fails if any did. Each step's status and wall time go to
+# build/signoff/steps.tsv.
 set -u
 cd "$(dirname "$0")/.."
+earlier=0
+case "${1:-}" in
+  --earlier) earlier=1 ;;
+  "") ;;
+  *) echo "usage: scripts/signoff_all.sh [--earlier]"; exit 2 ;;
+esac
 mkdir -p build/signoff
 steps=build/signoff/steps.tsv
 printf 'step\tstatus\tseconds\n' > $steps
@@ -23,86 +32,102 @@ step() {
   [ $status -eq 0 ] || failed=1
 }
 
+# The stricter antenna deck of one GDS runs on one core beside the sign-off runs; collect() waits for it.
+antenna() {
+  local name=$1
+  shift
+  rm -f build/signoff/antenna-$name.status build/signoff/antenna-$name.seconds
+  ( local start=$(date +%s)
+    scripts/strict_antenna.sh "$@" > build/signoff/step_antenna-$name.log 2>&1
+    echo $? > build/signoff/antenna-$name.status
+    echo $(( $(date +%s) - start )) > build/signoff/antenna-$name.seconds ) &
+}
+
+collect() {
+  local name=$1
+  local status=$(cat build/signoff/antenna-$name.status 2>/dev/null || echo missing)
+  local seconds=$(cat build/signoff/antenna-$name.seconds 2>/dev/null || echo -)
+  printf 'antenna-%s\t%s\t%s\n' $name "$([ "$status" = 0 ] && echo pass || echo "fail $status")" $seconds >> $steps
+  tail -3 build/signoff/step_antenna-$name.log
+  [ "$status" = 0 ] || failed=1
+}
+
 # ENGINE
 step build-engine make gds-engine views-engine clock-engine
 step route-gate-engine tools/route_gate.sh build/savu_engine/8_global_route.log
 step floorplan-engine make check-engine
+antenna engine savu_engine
 step signoff-engine signoff run signoff/savu_engine.toml -j 8 --record
 step signoff-engine-bist signoff run signoff/savu_engine_bist.toml --only power,ir -j 8 --out build/signoff/savu_engine_bist.power
 step scan-engine make scan-engine
 
-# TOP
+# RELEASE 1.1's TOP AND RELEASE 1.2's ECO
+# The start of the ECOs, with their route gates and the ECO stage's bad-input case.
 step build-top make gds-top views-top
 step route-gate-top tools/route_gate.sh build/savu_tf/8_global_route.log
 step floorplan-top make check-top
+step build-eco make gds-eco synth-eco
+step route-gate-eco make ECO_LEVEL=savu_tf_eco route-gate-eco
+step eco-stage-case make eco-stage-case
 
-# The antenna decks run on one core beside the sign-off runs.
-antenna_start=$(date +%s)
-( scripts/strict_antenna.sh savu_engine > build/signoff/step_antenna-engine.log 2>&1; echo $? > build/signoff/antenna-engine.status
-  scripts/strict_antenna.sh savu_tf > build/signoff/step_antenna-top.log 2>&1; echo $? > build/signoff/antenna-top.status ) &
-antenna=$!
+# RELEASE 1.3: CROSSING REPAIRS ON RELEASE 1.2's ROUTED TOP
+# The ECO's layout, the patched RTL's synthesis for its equivalence check, and its views.
+step build-sync make gds-sync synth-sync views-eco
+step route-gate-sync make route-gate-eco
+step sync-stage-case make sync-stage-case
+step picture-sync make picture-sync
+step floorplan-sync make check-eco
+antenna sync savu_tf_sync build/savu_tf_sync/final.gds savu_tf
 
-step signoff-top signoff run signoff/savu_tf.toml -j 8 --record
-step signoff-top-bist signoff run signoff/savu_tf_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_bist.power
-step scan-top make scan-top
-step flat-timing scripts/flat_timing.sh savu_tf savu_engine
-step flat-boundary-case make flat-boundary-case
-step four-state make xcheck
-step probe-netlist make probe-netlist
+step signoff-sync signoff run signoff/savu_tf_sync.toml -j 8 --record
+step signoff-sync-bist make signoff-eco-bist
+step scan-sync make scan-eco
+step flat-timing-sync make flat-eco
+step flat-boundary-case make flat-boundary-case FLAT_CASE_RUN=savu_tf_sync
+step four-state-sync make xcheck-eco
+step probe-netlist-sync make probe-netlist-eco
 
 # RELEASE
 step release-engine signoff run signoff/savu_engine.toml -j 8 --release --out build/signoff/savu_engine.release
-step release-top signoff run signoff/savu_tf.toml -j 8 --release --out build/signoff/savu_tf.release
+step release-sync signoff run signoff/savu_tf_sync.toml -j 8 --release --out build/signoff/savu_tf_sync.release
 
 # HAND-OFF
-# Release 1.1's top alone; `make handoff` gives release 1.2's, after the ECO's sign-off run below.
-step handoff-top make handoff-top
-
-# RELEASE 1.2: COUNTER CLEAR ECO ON THE ROUTED TOP
-# The ECO's layout from release 1.1's routed top, the patched RTL's synthesis for its equivalence
-# check, and its views.
-step build-eco make gds-eco synth-eco views-eco
-step route-gate-eco make route-gate-eco
-step eco-stage-case make eco-stage-case
-step picture-eco make picture-eco
-step floorplan-eco make check-eco
-
-# The ECO's antenna deck runs on one core beside its sign-off runs, once release 1.1's decks are done.
-rm -f build/signoff/antenna-eco.status build/signoff/antenna-eco.seconds
-antenna_eco_start=$(date +%s)
-( while kill -0 $antenna 2> /dev/null; do sleep 30; done
-  antenna_eco_start=$(date +%s)
-  scripts/strict_antenna.sh savu_tf_eco build/savu_tf_eco/final.gds savu_tf > build/signoff/step_antenna-eco.log 2>&1
-  echo $? > build/signoff/antenna-eco.status
-  echo $(( $(date +%s) - antenna_eco_start )) > build/signoff/antenna-eco.seconds ) &
-antenna_eco=$!
-
-step signoff-eco signoff run signoff/savu_tf_eco.toml -j 8 --record
-step signoff-eco-bist signoff run signoff/savu_tf_eco_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_eco_bist.power
-step scan-eco make scan-eco
-step flat-timing-eco make flat-eco
-step four-state-eco make xcheck-eco
-step probe-netlist-eco make probe-netlist-eco
-step release-eco signoff run signoff/savu_tf_eco.toml -j 8 --release --out build/signoff/savu_tf_eco.release
-
-# HAND-OFF OF RELEASE 1.2
-# The engine and the ECO's top, whose written SDCs read back to the ECO's sign-off figures.
+# The engine and release 1.3's top, whose written SDCs read back to its sign-off figures.
 step handoff make handoff
 
-wait $antenna
-antenna_seconds=$(( $(date +%s) - antenna_start ))
-for level in engine top; do
-  status=$(cat build/signoff/antenna-$level.status 2>/dev/null || echo missing)
-  printf 'antenna-%s\t%s\t%s\n' $level "$([ "$status" = 0 ] && echo pass || echo "fail $status")" $antenna_seconds >> $steps
-  tail -3 build/signoff/step_antenna-$level.log
-  [ "$status" = 0 ] || failed=1
-done
-wait $antenna_eco
-status=$(cat build/signoff/antenna-eco.status 2>/dev/null || echo missing)
-antenna_eco_seconds=$(cat build/signoff/antenna-eco.seconds 2>/dev/null || echo $(( $(date +%s) - antenna_eco_start )))
-printf 'antenna-eco\t%s\t%s\n' "$([ "$status" = 0 ] && echo pass || echo "fail $status")" $antenna_eco_seconds >> $steps
-tail -3 build/signoff/step_antenna-eco.log
-[ "$status" = 0 ] || failed=1
+# EARLIER RELEASES
+# Release 1.1's top and release 1.2's ECO, each with its sign-off runs, own checks and hand-off.
+if [ $earlier -eq 1 ]; then
+  antenna top savu_tf
+  step signoff-top signoff run signoff/savu_tf.toml -j 8 --record
+  step signoff-top-bist signoff run signoff/savu_tf_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_bist.power
+  step scan-top make scan-top
+  step flat-timing make flat
+  step four-state make xcheck
+  step probe-netlist make probe-netlist
+  step release-top signoff run signoff/savu_tf.toml -j 8 --release --out build/signoff/savu_tf.release
+  step handoff-top make handoff-top
+  antenna eco savu_tf_eco build/savu_tf_eco/final.gds savu_tf
+  step picture-eco make picture-eco
+  step floorplan-eco make ECO_LEVEL=savu_tf_eco check-eco
+  step views-eco make ECO_LEVEL=savu_tf_eco views-eco
+  step signoff-eco signoff run signoff/savu_tf_eco.toml -j 8 --record
+  step signoff-eco-bist make ECO_LEVEL=savu_tf_eco signoff-eco-bist
+  step scan-eco make ECO_LEVEL=savu_tf_eco scan-eco
+  step flat-timing-eco make ECO_LEVEL=savu_tf_eco flat-eco
+  step four-state-eco make ECO_LEVEL=savu_tf_eco xcheck-eco
+  step probe-netlist-eco make ECO_LEVEL=savu_tf_eco probe-netlist-eco
+  step release-eco signoff run signoff/savu_tf_eco.toml -j 8 --release --out build/signoff/savu_tf_eco.release
+  step handoff-eco make ECO_LEVEL=savu_tf_eco handoff-eco
+fi
+
+wait
+collect engine
+collect sync
+if [ $earlier -eq 1 ]; then
+  collect top
+  collect eco
+fi
 
 column -t -s $'\t' $steps
 exit $failed
