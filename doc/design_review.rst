@@ -270,3 +270,75 @@ The first review also noted that the macros' input hold times reach about
 1 ns at the slow corner. This is not a fault of the plan. Area for hold delay
 is left beside the macro pins, as described in the Savu-TF plan, section
 "Memories".
+
+Release 1.3: crossing repairs
+-----------------------------
+
+X1 to X4 are faults of the crossings between the register and the main
+domain in the RTL of releases 1.1 and 1.2, each shown by a failing case of
+the bench or of an assertion. Release 1.3 repairs them as an ECO, and the
+Savu-TF interface, section "Resets", and the Savu-TF plan, section of the
+same name, give the repaired design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - X1
+     - `reg_rst_n` alone cleared the image request toggle and loaded the held
+       image with the reset image. With an odd number of transfers since the
+       last register reset the cleared toggle was a new transfer, and the
+       main side, which `reg_rst_n` does not reset, took the reset image at
+       once.
+     - high
+     - The held image and its toggle keep their values through a register
+       reset and take the main reset as the register domain sees it. No
+       transfer starts while either reset holds the register side.
+     - `test=crossings`: eight register resets after an odd and four after
+       an even number of transfers, with buckets during and after each
+     - pass
+   * - X2
+     - After `rst_n` the main side took only the level of the clear request
+       that it found as served. A request queued behind one being sent, or
+       written during `rst_n` while the snapshot still showed the earlier
+       acknowledge, was sent after the release and cleared the counters
+       again.
+     - high
+     - The main reset as the register domain sees it holds the pending flag
+       low, so every request pending while `rst_n` is low is served by the
+       reset.
+     - `test=crossings`: two requests and `rst_n` at 35 offsets in
+       functional and in test mode, and a request written during `rst_n` at
+       10 offsets in each mode
+     - pass
+   * - X3
+     - In test mode the register port acknowledges an access at the first
+       edge after `reg_rst_n` rises, the edge at which the first snapshot
+       after the reset is captured, and `reg_rst_n` had cleared the captured
+       word, so the read returned 0.
+     - medium
+     - The captured status word and its acknowledge keep running through a
+       register reset and take the main reset as the register domain sees
+       it.
+     - `test=crossings`: reads of `DROP0` and `STATUS` held over register
+       resets of 2 to 10 cycles, and presented right after the release, in
+       both modes
+     - pass
+   * - X4
+     - `rst_n` cleared the status acknowledge's synchronizer at once while
+       the snapshot's load enable took the synchronously asserted reset two
+       edges later, so the snapshot could reload while the register side was
+       capturing it.
+     - high
+     - Every synchronizer between the domains takes the reset of the logic
+       that it feeds, or none.
+     - an assertion in the RTL that no snapshot load happens while the
+       register side's acknowledge differs from the request;
+       `test=crossings` asserts `rst_n` at 400 times across the handshake
+     - pass

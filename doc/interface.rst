@@ -191,15 +191,18 @@ block the base `B`, the oldest bucket not yet freed. The ring holds the 32
 buckets `B` to `B + 31`. Bucket `t` uses slot `t mod 32` of every bin memory.
 
 1. After `rst_n` each link is in the drop state. A word taken in the drop
-   state is dropped and counted in `DROP<k>`, except that a marker ends the
-   drop state. A marker taken in the drop state becomes `L_k`.
+   state is dropped and counted in `DROP<k>`, except a marker. The first
+   marker after a reset ends the drop state and becomes `L_k`. Later only a
+   good marker (rule 3) ends it.
 2. The first marker of each link after a reset is accepted as it is. Once all
    six links have one, the base is set once: `B = L_0`, then for k = 1 to 5,
    `B = L_k` if `d(L_k, B) >= 2^15`.
 3. Later, a marker `m` is good when `m` is later than `L_k` and
-   `d(m, B) < 2^15`. A good marker replaces `L_k` and ends the drop state. A
-   marker that is not good is counted in `LINKERR<k>` and puts the link in the
-   drop state. A marker is always taken, whatever the ring holds.
+   `d(m, B) < 2^15`. While the base is not yet set, a marker is good when it
+   is later than `L_k`. A good marker replaces `L_k` and ends the drop state.
+   A marker that is not good is counted in `LINKERR<k>` and puts the link in
+   the drop state, or leaves it there. A marker is always taken, whatever the
+   ring holds.
 4. A hit on link k outside the drop state belongs to bucket `L_k`.
 
    - While the base is not yet set, or `32 <= d(L_k, B) < 2^15`, the hit is
@@ -295,9 +298,9 @@ hit links stall, and nothing is lost.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The full workload has eight straight tracks in every bucket, one hit each on
-every plane. The sustained workload has three. Both are sent back to back on
-every link with the track link always ready.
+The full workload has `SLOTS` straight tracks in every bucket, one hit each
+on every plane. The sustained workload has three. Both are sent back to back
+on every link with the track link always ready.
 
 .. list-table::
    :header-rows: 1
@@ -336,11 +339,12 @@ Register port
 
 An access starts when `reg_req` is seen high while `reg_ack` is low. The
 master holds `reg_req`, `reg_write`, `reg_addr` and `reg_wdata` until
-`reg_ack`. `reg_ack` is high for exactly one cycle, one to three cycles after
-the request is first seen, and `reg_rdata` is valid in that cycle. A write
-takes effect in the register at the edge that raises `reg_ack`. In the cycle
-after `reg_ack` the master either lowers `reg_req` or presents the next
-access. Accesses never overlap, so a read and a write never meet.
+`reg_ack`. The block raises `reg_ack` at the `reg_clk` edge that first
+samples `reg_req` high and keeps it high for exactly one cycle, and
+`reg_rdata` is valid in that cycle. A write takes effect in the register at
+the edge that raises `reg_ack`. In the cycle after `reg_ack` the master
+either lowers `reg_req` or presents the next access. Accesses never overlap,
+so a read and a write never meet.
 
 Register map
 ~~~~~~~~~~~~
@@ -380,7 +384,8 @@ Writes to read-only registers are ignored.
      - `STATUS`
      - RO
      - 0
-     - 0 `IMAGE_VALID`, 1 `BIST_DONE`, 2 `BIST_FAIL`, 3 `BIST_BUSY`
+     - 0 `IMAGE_VALID`, 1 `BIST_DONE`, 2 `BIST_FAIL`, 3 `BIST_BUSY` (1 from
+       the start of a run until `bist_done` rises)
    * - 0x05
      - `BIST_RESULT`
      - RO
@@ -390,7 +395,7 @@ Writes to read-only registers are ignored.
      - `CLEAR`
      - WO, RO
      - 0
-     - release 1.2 only: write 0 `CLEAR_REQUEST`, read 0 `CLEAR_BUSY`
+     - from release 1.2: write 0 `CLEAR_REQUEST`, read 0 `CLEAR_BUSY`
    * - 0x08 + k
      - `DROP<k>`
      - RO
@@ -408,10 +413,10 @@ Writes to read-only registers are ignored.
      - 15:0 bad markers on link k
 
 The counters count in the main domain, saturate at 0xFFFF and clear on
-`rst_n`. In release 1.1 they clear only then; release 1.2 adds the clear
-request of `CLEAR`, described below. `STATUS`, `BIST_RESULT` and the counters are a snapshot of the main
-domain that is renewed at least once every 16 `reg_clk` cycles. The register
-bits 31:8 of `WIN` and 31:1 of `CTRL` read 0.
+`rst_n` and on a clear request of `CLEAR` (see "Counter clear (release 1.2)"
+below). `STATUS`, `BIST_RESULT` and the counters are a snapshot of the main
+domain that is renewed at least once every 16 `reg_clk` cycles. Bits that the
+map does not list read 0.
 
 The macro numbers in `BIST_RESULT` are: 0 to 5 the bin memories of planes 0
 to 5, 6 and 7 the low and high halves of the track FIFO, and 8 + 2k and 9 + 2k
@@ -420,12 +425,12 @@ the bucket queue and the candidate store of engine k.
 Counter clear (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 lets software clear the 18 counters `DROP<k>`, `OVERFLOW<k>` and
-`LINKERR<k>` without a reset. A write to `CLEAR` with bit 0 set is a clear
-request. A write with bit 0 clear does nothing, and the other bits are
-ignored. A request clears the 18 counters and nothing else: hits, buckets,
-records, the configuration image, `STATUS`, `BIST_RESULT` and the BIST state
-are not changed, and no BIST run starts. The request does not travel in the
+From release 1.2 software can clear the 18 counters `DROP<k>`,
+`OVERFLOW<k>` and `LINKERR<k>` without a reset. A write to `CLEAR` with bit 0
+set is a clear request. A write with bit 0 clear does nothing, and the other
+bits are ignored. A request clears the 18 counters and nothing else: hits,
+buckets, records, the configuration image, `STATUS`, `BIST_RESULT` and the
+BIST state are not changed, and no BIST run starts. The request does not travel in the
 configuration image.
 
 An event is a word that a counter counts: a dropped word, a hit beyond
@@ -486,8 +491,7 @@ before or from after the cut.
 
    * - Case
      - Result
-   * - `rst_n` low while a request is pending, or a request written while
-       `rst_n` is low
+   * - a request pending at any time while `rst_n` is low
      - The reset clears the counters and serves the request. `CLEAR_BUSY`
        falls at most 32 `reg_clk` cycles after `rst_n` is released, and no
        further clear follows.
@@ -500,7 +504,8 @@ before or from after the cut.
      - The counters clear as in functional mode. BIST runs on unchanged, and
        `bist_done`, `bist_fail`, `STATUS` and `BIST_RESULT` keep their values.
    * - request in test mode with `scan_en` low
-     - As in functional mode, with `scan_clk` as both clocks.
+     - As in functional mode, with `scan_clk` as both clocks, except that
+       `CLEAR_BUSY` falls at most 40 cycles after the write's `reg_ack`.
 
 Configuration image
 ~~~~~~~~~~~~~~~~~~~
@@ -515,9 +520,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through two flops of
-their own clock. Each must be held low for at least 8 `reg_clk` cycles
-(400 ns) while both clocks run. No port accepts a transfer while the logic
-behind it is in reset.
+their own clock. `rst_n` must be asserted at power-up, because it also sets
+up the register side of the crossings between the domains. Each reset must be
+held low for at least 8 `reg_clk` cycles (400 ns) while both clocks run. No
+port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -527,28 +533,42 @@ behind it is in reset.
    * - `rst_n` low
      - The main domain, the engines and the track FIFO are cleared. Records
        and hits inside are lost. `hit<k>_ready`, `trk_valid`, `bist_done` and
-       `bist_fail` are low. The counters clear.
+       `bist_fail` are low. The counters clear, and so does the register
+       domain's copy of the status word.
    * - `rst_n` released
      - The main domain asks for the image again. The hit links stay not ready
        until the image has arrived, at most 10 `reg_clk` cycles later. Each link
        then drops words until its first marker (rule 1 above).
    * - `reg_rst_n` low
-     - The register domain is cleared. `reg_ack` stays low, and a request is
-       held until after the release. The main domain keeps running.
+     - The register domain is cleared, except the image that it last sent and
+       the status word that it captured from the main domain. `reg_ack` stays
+       low, and a request is held until after the release. The main domain
+       keeps running, and buckets use the image that it holds.
    * - `reg_rst_n` released
      - The reset values of `CTRL`, `FRAC` and `WIN` are carried to the main
-       domain as a new image, and later buckets use them.
+       domain as a new image within 8 `reg_clk` cycles of the release, and
+       later buckets use them. A status read right after the release returns
+       the latest snapshot, which may be older than the reset.
 
-The register domain's image and toggle registers, and the load enable and
-toggle of the main domain's status snapshot, are reset by a signal that is
-asserted and released through two flops of their own clock, so a reset of one
-domain never tears a word that the other domain is capturing. The snapshot
-is loaded only while its handshake is idle, so during `rst_n` a status read
-returns either the values from before the reset or the cleared ones, never a
-mix within one register. An access in the first cycle after
-`reg_rst_n` rises is acknowledged once the internal reset has been released,
-three to five cycles later. A hit offered in the first cycle after `rst_n`
-rises is taken once the image has arrived.
+No image transfer starts while either reset holds the register side. The main
+reset reaches the register side through two `reg_clk` flops after the main
+domain's reset synchronizer (in test mode it is the pin itself). Every
+synchronizer between the domains takes the reset of the logic that it feeds,
+or none, and each of these resets changes only at edges of its own clock, so
+a reset of one domain never tears a word that the other domain is capturing.
+The status snapshot is loaded only while its handshake is idle, and it never
+reloads while a transfer is open, whatever the phase of the handshake at
+which `rst_n` falls. During `rst_n` a status read therefore returns either
+the values from before the reset or the cleared ones, never a mix within one
+register.
+
+An access presented in the first cycle after `reg_rst_n` rises is
+acknowledged at the fifth `reg_clk` edge after the release in simulation, or
+at the sixth when the release meets an edge. In test mode with `scan_en` low
+it is acknowledged at the first `scan_clk` edge after the release, and a read
+then returns the captured status word, which a register reset does not clear.
+A hit offered in the first cycle after `rst_n` rises is taken once the image
+has arrived.
 
 Test and BIST modes
 -------------------
@@ -586,11 +606,13 @@ BIST
 While `bist_mode` is high the hit links are not ready, and the dispatcher,
 engines and merger stay idle, so traffic offered on the links never reaches
 a macro. BIST starts when `BIST_RUN` changes from 0 to 1 in the main
-domain's image while `bist_mode` is high. It runs March C- (w0; up r0 w1; up
-r1 w0; down r0 w1; down r1 w0; r0) on all 16 macros at once, first through
-port A of every macro, then through port B of the 12 two-port macros. A run
-takes about 5,200 cycles. `bist_done` then rises and stays high until
-`rst_n` or the start of another run. `bist_fail` is valid while `bist_done` is high and is 1 when any
+domain's image while `bist_mode` is high. `rst_n` clears the main domain's
+`BIST_RUN`, so an image that returns with `BIST_RUN` = 1 after the reset
+starts a run. BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down
+r1 w0; r0) on all 16 macros at once, first through port A of every macro,
+then through port B of the 12 two-port macros. A run takes about 5,200
+cycles. `bist_done` then rises and stays high until `rst_n` or the start of
+another run. `bist_fail` is valid while `bist_done` is high and is 1 when any
 macro failed. The fail flag of each macro reads in `BIST_RESULT`. A new
 0-to-1 change of `BIST_RUN` starts another run. BIST destroys the contents
 of every macro, so `rst_n` must be asserted before functional use. Outside
@@ -649,7 +671,7 @@ port is registered inside the engine.
    * - `trk_credit`
      - in
      - 1
-     - one-cycle pulse: one track bus credit returned
+     - each cycle with `trk_credit` high returns one credit
    * - `cfg_frac`, `cfg_win`
      - in
      - 32, 24
@@ -693,7 +715,16 @@ of seed index, with `trk_last` on the last one. A bucket with no track sends
 one transfer with `trk_last` and `trk_empty` high. Buckets leave the engine
 in the order they arrived.
 
+At `SLOTS` = 8 the engine's first queue read comes 3 cycles after the
+transfer of the header on the bucket bus, and the first record of the bucket
+is offered on the track bus 4 cycles after the filter's decision on the last
+seed. For a full bucket alone the decision comes 117 cycles after the first
+queue read.
+
 BIST commands reach the engine through the same register pipeline as the
 top's macros. A command with bit 4 set clears the fail flags. A read expects
-every data bit equal to the polarity bit. A port-B command does nothing at
-the single-port candidate store. `bist_en` is high for the whole BIST run.
+every data bit equal to the polarity bit. Its compare shows in `bist_fail`
+from the fifth `clk` edge after the edge that takes the command at the
+engine's pins, and the flag holds until a clear command or `rst_n`. A port-B
+command does nothing at the single-port candidate store. `bist_en` is high
+for the whole BIST run.

@@ -321,13 +321,48 @@ shift-mode repair on the routed wires rebuilds the reset pin's net under
 that budget, and flat timing judges the whole path
 (``runs/25_shift_reset.rst``).
 
-The image and toggle registers of the register domain, the load enable and
-toggle of the main domain's status snapshot, and the logic that feeds them,
-take a reset that is
-asserted and released through two flops of their own clock. They change only
-on their own clock's edges. A reset asserted in the setup window of an edge
-therefore cannot clear the toggle and part of the image at one edge and the
-rest at the next, and the other domain cannot capture a torn word.
+The crossings in `cfg_sync` take resets that are asserted and released
+through two flops of the clock of the logic that they reset, and every
+synchronizer takes the reset of the logic that it feeds, or none:
+
+- On the main side the image acknowledge and ask, the status snapshot's load
+  enable and toggle, and the synchronizers of the image request and the
+  status acknowledge take `srst_n`, the main domain's synchronously asserted
+  reset.
+- On the register side the held image (`image_hold`), the image request
+  toggle, the synchronizers of the image acknowledge and ask, the captured
+  status word (`status_reg`) and the status acknowledge take
+  `reg_main_srst_n` (`srst_main_reg_n` in the top). This is the main reset
+  as the register domain sees it, `rst_main_n` from the main domain's
+  `rst_sync` passed through the two `reg_clk` flops of `u_srst_main_reg` (in
+  test mode the pin itself).
+- The synchronizers of the status request and the clear request have no
+  reset, so each side finds the other's level when its own reset ends.
+
+These resets change only on their own clock's edges. A reset asserted in the
+setup window of an edge therefore cannot clear the toggle and part of a word
+at one edge and the rest at the next, and the other domain cannot capture a
+torn word. The snapshot reloads only while its handshake is idle, and the
+acknowledge that the main side compares is reset together with the toggle,
+so the snapshot never reloads while a transfer is open, whatever the phase
+of the handshake at which `rst_n` falls. An assertion in the RTL checks that
+the register side has captured every transfer before the next load.
+
+`reg_rst_n` alone leaves the held image, its toggle, the captured status word
+and its acknowledge as they are. The main side is not reset with them, and it
+would take a cleared toggle as a new transfer and see the acknowledge move
+back. The main domain therefore keeps its image, and buckets use it, until
+the release, and a read right after the release returns the latest snapshot,
+which may be older than the reset. `reg_srst_n` sets `image_fresh`, and
+`image_start` waits for both `reg_srst_n` and `reg_main_srst_n`, so no image
+transfer starts while either reset holds the register side. The reset values
+of `CTRL`, `FRAC` and `WIN` then leave as a new image.
+
+`reg_main_srst_n` sets up the register side of the crossings, so `rst_n`
+must be asserted at power-up. It clears the held image, the toggle, the
+image's two synchronizers into the register domain, the captured status word
+and its acknowledge, and it holds the clear's pending flag low (see "Counter
+clear (release 1.2)").
 
 The main domain holds an image-valid flag that `rst_n` clears and the first
 image capture sets. Until it is set the hit links and the dispatcher count as
@@ -335,11 +370,11 @@ in reset. After either reset ends, the full image is carried to the main
 domain again, so both domains agree.
 
 Each reset must be held for at least 8 `reg_clk` cycles (400 ns) while both
-clocks run. The slowest clearing is in the register domain, where the
-synchronously asserted resets reach their registers at the third `reg_clk`
-edge (150 ns). In the main domain the status snapshot needs three `clk`
-edges and the engine reset pipeline a few more, well under one `reg_clk`
-cycle. The 8 cycles (54 `clk` cycles) cover both with more than a factor of
+clocks run. The slowest clearing is in the register domain, where
+`reg_srst_n` and `reg_main_srst_n` reach their registers at the third
+`reg_clk` edge (150 ns). In the main domain the status snapshot needs three
+`clk` edges and the engine reset pipeline a few more, well under one
+`reg_clk` cycle. The 8 cycles (54 `clk` cycles) cover both with more than a factor of
 two. The testbench applies resets of this minimum length.
 
 BIST
@@ -430,12 +465,13 @@ The new logic sits beside the logic that it extends:
 The handshake is four-phase, so a reset of either side returns it to idle.
 `reg_rst_n` clears the pending and request flags, and the main side then
 drops its acknowledge without a clear. The request rises again only once a
-snapshot shows the acknowledge low, and the snapshot captured first after
-`reg_rst_n`, which may be older than the reset, is captured before the
-first access can be acknowledged. After `rst_n` the main side takes the level
-that it finds in the first cycle after its reset as acknowledged, without a
-clear, because the reset has just cleared the counters. This reuses the
-image's armed flag.
+snapshot shows the acknowledge low. `rst_n` clears the counters, and its copy
+on `reg_clk` (`reg_main_srst_n`) holds the pending flag low, so every request
+that is pending at any time while `rst_n` is low is served by the reset. After
+`rst_n` the main side takes the level that it finds in the first cycle after
+its reset as acknowledged, without a clear, because the reset has just
+cleared the counters. This reuses the image's armed flag, and no further
+clear follows the release.
 
 The window of the interface is derived from the snapshot's round trip. A
 snapshot is loaded while its handshake is idle, and a load is captured in the
@@ -448,7 +484,12 @@ one just sent waits for that one's acknowledge to arrive (7 cycles), its
 request to fall (1), the acknowledge to fall and arrive (7) and its own
 send (1), and is then cleared within one more cycle, about 18 cycles in all.
 The interface states 24 cycles for the cut and 32 for `CLEAR_BUSY`, which
-adds the 7 cycles of the acknowledge's return. The bench measures both.
+adds the 7 cycles of the acknowledge's return. The bench measures both. In
+test mode one clock serves both domains, so each step of the snapshot
+handshake costs a whole register cycle. A request written in the access
+right after another's then has `CLEAR_BUSY` falling up to 38 `scan_clk`
+cycles after its own `reg_ack` (a read sees 0 at 39), and the interface
+states 40. The cut stays inside its 24-cycle window.
 
 Every event reaches its counter through the hit port's output register, the
 sorter's take and the event register, the same depth on every link, so the
@@ -466,6 +507,14 @@ with the clear, active low, as its other input, and the clear is buffered to
 the 288 gates by the stage's own repair. The counters and `cfg_sync` lie
 together in the southeast of the die, beside the register port's pins, so
 the new logic is local.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the resets of the crossings as "Resets"
+gives them, made as a further ECO on the top of release 1.2. The ECO touches
+only `cfg_sync` and the top's reset logic, where `u_srst_main_reg` adds two
+`reg_clk` flops. The engine does not change.
 
 Floorplan
 ---------
