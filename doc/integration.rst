@@ -12,41 +12,46 @@ derived in the Savu-TF plan.
 Figures below come from the clean-checkout run of release 1.1
 (``runs/25_shift_reset.rst``), unless a section names another run.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with the counter clear of the Savu-TF interface,
-section "Counter clear (release 1.2)", added to the routed top as an ECO.
-The outline, the keep-out, every port and pin position, the engines and the
-macros are those of release 1.1, and no cell of release 1.1 moved. The top's
-views of release 1.2 are gathered by ``make handoff`` in
-``build/handoff/savu_tf_eco/`` (file names as release 1.1's, `savu_tf.*`),
-and the engine's are unchanged. Release 1.1's own top views stay available
-through ``make handoff-top``.
+Release 1.3 is the release to integrate. It is release 1.1 with the counter
+clear of release 1.2 (Savu-TF interface, section "Counter clear (release
+1.2)") and the repaired crossings between the register and the main domain
+(section "Resets"), each added to the routed top as an ECO, release 1.3's on
+release 1.2's layout. The outline, the keep-out, every port and pin
+position, the engines and the macros are those of release 1.1, and no cell
+of release 1.1 or 1.2 moved. The top's views of release 1.3 are gathered by
+``make handoff`` in ``build/handoff/savu_tf_sync/`` (file names as release
+1.1's, `savu_tf.*`), and the engine's are unchanged. Release 1.1's own top
+views stay available through ``make handoff-top`` and release 1.2's through
+``make ECO_LEVEL=savu_tf_eco handoff-eco``.
 
-For integration the release differs in these points:
+For integration the release differs from release 1.1 in these points:
 
+- `rst_n` must be asserted at power-up, because the register side of the
+  crossings takes its reset from it. `reg_rst_n` alone keeps the image that
+  the main domain holds and the status word that the register domain
+  captured.
 - `CLEAR` (0x06) is a new register. Software writes 1 to it, polls until
-  `CLEAR_BUSY` reads 0 (at most 32 `reg_clk` cycles), and every later read
-  of a counter then shows only events after the cut.
-- The ECO's seven flops joined two of the top's chains: the one on
+  `CLEAR_BUSY` reads 0 (at most 32 `reg_clk` cycles, 40 in test mode), and
+  every later read of a counter then shows only events after the cut.
+- The ECOs' nine flops joined two of the top's chains: the one on
   `scan_in_top[0]` holds 792 flops (788 in release 1.1) and the `reg_clk`
-  chain on `scan_in_top[8]` holds 472 (469). The other chains and every
+  chain on `scan_in_top[8]` holds 474 (469). The other chains and every
   engine chain are unchanged. The scan chain description in the hand-off
   views gives the new order.
 - The top's timing, drop, budget and clock figures are those below. The
   other sections give release 1.1's figures.
-- ``make handoff`` gives the engine budgets measured on release 1.2's top
-  in ``build/handoff/savu_tf_eco/budgets/`` (``make budgets-eco``); the
+- ``make handoff`` gives the engine budgets measured on release 1.3's top
+  in ``build/handoff/savu_tf_sync/budgets/`` (``make budgets-eco``); the
   engine's own folder keeps those of release 1.1's top.
 
-The figures of release 1.2 come from the clean-checkout run of
-``runs/28_release_1_2_clean_signoff.rst`` (``6be7b8a``), which equal those
-of ``runs/27_release_1_2_signoff.rst``. The top's own sign-off gives setup
-+0.496 ns (func and bist, slow) and +0.942 ns of recovery in shift, and
-hold +0.130 ns (func and bist, fast) and +0.111 ns in shift (fast), where
-the new path from `reg_write` into the clear's request register is the
-tightest. Flat timing across the hierarchy gives, in ns:
+The figures of release 1.3 come from the clean-checkout run of
+``runs/29_release_1_3_crossings.rst`` (``2d3bcd7``). The top's own sign-off
+gives setup +0.496 ns (func and bist, slow) and +0.942 ns of recovery in
+shift, and hold +0.130 ns (func and bist, fast) and +0.130 ns in shift
+(fast). Flat timing across the hierarchy gives, in ns:
 
 ======  ======  =====  =====  ==================
 Mode    Corner  Setup  Hold   Top's own sign-off
@@ -55,42 +60,39 @@ func    slow    0.389  0.336  0.496 / 0.364
 func    fast    2.811  0.117  2.792 / 0.130
 bist    slow    0.389  0.336  0.496 / 0.364
 bist    fast    2.811  0.117  2.792 / 0.130
-shift   slow    0.324  0.273  0.942 / 0.273
-shift   fast    4.328  0.111  4.538 / 0.111
+shift   slow    0.324  0.294  0.942 / 0.294
+shift   fast    4.328  0.117  4.538 / 0.130
 ======  ======  =====  =====  ==================
 
-The written SDCs of the ECO's top read back within 1.8 ps of its sign-off
-figures. The top's static drop is 0.314% on VDD and 0.336% on VSS in
-functional mode, and 0.318% and 0.344% in BIST mode. `clk` port skew at the
-slow corner is 0.087 ns.
+The written SDCs of release 1.3's top read back within 1.8 ps of its
+sign-off figures. The top's static drop is 0.314% on VDD and 0.336% on VSS
+in functional mode, and 0.318% and 0.344% in BIST mode. `clk` port skew at
+the slow corner is 0.087 ns and `reg_clk`'s 0.030 ns.
 
-Measured as in "Budgets" in that run (``make budgets-eco``), release 1.2's
-top reaches the engines' `clk`
-pins 6 to 7 ps later than release 1.1's at the slow corner (2.100 to
-2.342 ns in func) and 2 ps later at the fast one (0.823 to 0.920 ns). No
-port group's delay moves by more than 24 ps. The largest change is on
-`scan_out`, whose top side exceeds the split by 0.845 ns in func and bist
-(0.825 ns in release 1.1) with 24 ps less hold margin (0.188 ns).
-`bist_fail` leaves the top 0.740 ns of its share, and the least hold margin
-outside the engine is 65 ps (`cfg_win`).
+Measured as in "Budgets" in that run (``make budgets-eco``), release 1.3's
+top reaches the engines' `clk` pins 6 to 7 ps later than release 1.1's at
+the slow corner (2.100 to 2.342 ns in func) and 2 ps later at the fast one
+(0.823 to 0.920 ns), as release 1.2's did. No port group's delay moves by
+more than 24 ps. The largest change is on `scan_out`, whose top side exceeds
+the split by 0.845 ns in func and bist (0.825 ns in release 1.1) with 24 ps
+less hold margin (0.188 ns). `bist_fail` leaves the top 0.740 ns of its
+share, and the least hold margin outside the engine is 65 ps (`cfg_win`).
 
 Flat timing of that run (slow corner, func) gives `clk` to the 6,315 top
 registers 3.419 to 3.594 ns after its pin, each engine's 3,533 registers
 within 0.149 ns, the four engines between 3.360 and 3.542 ns, all 20,447
 registers of both levels within 0.234 ns and the 16 top SRAMs within
-0.109 ns: 8 to 9 ps later than release 1.1's with the same spread. `reg_clk`
-reaches its 472 registers 1.162 to 1.211 ns after its pin, each of release
-1.1's 469 registers 48 to 87 ps later, a spread of 0.049 ns against
-0.019 ns; its port skew in the ECO's sign-off run is 0.030 ns against a
-limit of 1.5 ns. ``make trace-clock-eco`` on that run's build shows why: of
-the tree's 76 nets, 69 keep their pins and wires, one branch gained the
-ECO's leaf buffer for its three new registers and six were rerouted with
-the same pins, and the extracted load of the second-level net ahead of
-every `reg_clk` register, whose wires did not change, rises from 93.6 to
-134.2 fF at the slow corner, from new wires of the clear and start nets
-that the incremental route moved beside it. The crossings
-between `reg_clk` and `clk` are bounded without clock latency, so the shift
-moves no crossing's budget.
+0.109 ns. `reg_clk` reaches its 474 registers 1.163 to 1.213 ns after its
+pin, a spread of 0.049 ns, where release 1.1's 469 registers were within
+0.019 ns. The ECO of release 1.2 moved them 48 to 87 ps later: ``make
+trace-clock-eco`` on release 1.2's top finds that of the tree's 76 nets, 69
+keep their pins and wires, one branch gained the ECO's leaf buffer and six
+were rerouted with the same pins, and the extracted load of the
+second-level net ahead of every `reg_clk` register, whose wires did not
+change, rises from 93.6 to 134.2 fF at the slow corner, from new wires of
+the clear and start nets that the incremental route moved beside it.
+Release 1.3 adds 1 to 2 ps at both ends of that range. The crossings between `reg_clk` and `clk` are
+bounded without clock latency, so the shift moves no crossing's budget.
 
 Views
 -----

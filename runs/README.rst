@@ -271,3 +271,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none short of tracks
      - 0 router, 0 DRC
      - 739,243 cells (ECO), 770,133 macros
+   * - 29_release_1_3_crossings
+     - both, top (ECO)
+     - release 1.3's crossing repairs as an ECO on release 1.2's routed top; clean-checkout make signoff of 2d3bcd7: engine and release 1.3 SIGNOFF PASS, each plain and under the release bars, every own check on release 1.3's layout and the hand-off; the crossing tests fail on release 1.2's RTL in every group
+     - +0.389 engine, +0.496 top 1.3, +0.324 flat (shift)
+     - 0
+     - +0.070 engine, +0.130 top 1.3, +0.117 flat
+     - none short of tracks (incremental)
+     - 0 router, 0 DRC
+     - 739,511 cells (ECO), 770,133 macros
