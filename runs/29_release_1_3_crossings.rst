@@ -116,7 +116,9 @@ Commands
 
 The run took 119 minutes of wall time on 15 cores (13:17 to 15:16). A
 clean-clone CI run of the same commit (``.ci/run``) shared the cores for its
-first 9.8 minutes and passed.
+first 9.8 minutes and passed. On a clean clone of ``8b126f8``, which adds
+only this record and documents, ``.ci/run`` passed in 7.3 minutes on a
+quiet machine.
 
 Steps
 -----
