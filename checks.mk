@@ -97,6 +97,36 @@ antenna-engine: $(ENGINE)/final.gds
 antenna-top: $(TOP)/final.gds
 	scripts/strict_antenna.sh savu_tf
 
+# KIT DRC AROUND THE KIT'S MACROS
+# Sign-off's DRC takes the kit's memories as black boxes, so nothing holds their shapes against their
+# neighbours. The kit's main and extra decks run on a window around each memory instance of a level's
+# GDS, with the memory's layout in it (scripts/kit_drc.py); KIT_DRC_JOBS windows run side by side, each
+# with two deck processes. At the top only its own memories: the engine's are checked in its GDS.
+KIT_DRC_JOBS ?= 3
+.PHONY: kit-drc-engine kit-drc-top kit-drc-case
+
+kit-drc-engine: $(ENGINE)/final.gds scripts/kit_drc.py
+	python3 scripts/kit_drc.py $< savu_engine build/kit_drc/savu_engine --jobs $(KIT_DRC_JOBS)
+
+kit-drc-top: $(TOP)/final.gds scripts/kit_drc.py
+	python3 scripts/kit_drc.py $< savu_tf build/kit_drc/savu_tf --direct --jobs $(KIT_DRC_JOBS)
+
+# Bad-input case: two memories back to back with no seam must fail at both rules that they break.
+KIT_DRC_CASE := build/kit_drc/abutted_memories
+kit-drc-case: scripts/kit_drc.py tests/cases/abutted_memories.py
+	rm -rf $(KIT_DRC_CASE)
+	mkdir -p $(KIT_DRC_CASE)
+	python3 tests/cases/abutted_memories.py $(KIT_DRC_CASE)/case.gds
+	if python3 scripts/kit_drc.py $(KIT_DRC_CASE)/case.gds abutted_memories $(KIT_DRC_CASE)/out \
+	  --jobs $(KIT_DRC_JOBS) > $(KIT_DRC_CASE)/kit_drc.log 2>&1; then \
+	  echo "kit drc case: abutted memories passed"; exit 1; \
+	fi
+	for rule in NW.b M2.b; do \
+	  grep -m 1 "^kit_drc: $$rule: " $(KIT_DRC_CASE)/kit_drc.log \
+	    || { tail -5 $(KIT_DRC_CASE)/kit_drc.log; echo "kit drc case: no $$rule marker"; exit 1; }; \
+	done
+	@echo "kit drc case: fails as expected"
+
 # FLAT TIMING
 # Both levels' final netlists and parasitics, linked flat, in every mode and corner.
 .PHONY: flat-engine flat

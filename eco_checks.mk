@@ -33,7 +33,7 @@ ECO_HANDOFF := build/handoff/$(ECO_LEVEL)
 ECO_RUN := $(ECO_LEVEL)
 
 .PHONY: views-eco scan-chains-eco sdc-eco readback-eco handoff-eco
-.PHONY: route-gate-eco check-eco scan-eco xcheck-eco probe-netlist-eco flat-eco trace-clock-eco antenna-eco signoff-eco-bist
+.PHONY: route-gate-eco check-eco scan-eco xcheck-eco probe-netlist-eco flat-eco trace-clock-eco antenna-eco kit-drc-eco signoff-eco-bist
 
 # VIEWS
 # One corner a session, as the top's. The ECO's settings source the top's, so both count in the stamp.
@@ -199,6 +199,9 @@ trace-clock-eco:
 # The stricter deck on the ECO's GDS, whose top cell stays savu_tf (results in build/antenna/$(ECO_LEVEL)).
 antenna-eco: $(CHECK_TOP)/final.gds
 	scripts/strict_antenna.sh $(ECO_LEVEL) $(CHECK_TOP)/final.gds savu_tf
+
+kit-drc-eco: $(CHECK_TOP)/final.gds scripts/kit_drc.py
+	python3 scripts/kit_drc.py $< savu_tf build/kit_drc/$(ECO_LEVEL) --direct --jobs $(KIT_DRC_JOBS)
 
 # BIST POWER
 # The march test's power and IR drop on the ECO's layout.

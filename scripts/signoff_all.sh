@@ -32,31 +32,51 @@ step() {
   [ $status -eq 0 ] || failed=1
 }
 
-# The stricter antenna deck of one GDS runs on one core beside the sign-off runs; collect() waits for it.
+# A long check on its own cores beside the sign-off runs (the stricter antenna deck of one GDS, on one
+# core, and the kit's decks around the kit's macros); collect() waits for it.
+background() {
+  local name=$1
+  shift
+  rm -f build/signoff/$name.status build/signoff/$name.seconds
+  ( local start=$(date +%s)
+    "$@" > build/signoff/step_$name.log 2>&1
+    echo $? > build/signoff/$name.status
+    echo $(( $(date +%s) - start )) > build/signoff/$name.seconds ) &
+}
+
 antenna() {
   local name=$1
   shift
-  rm -f build/signoff/antenna-$name.status build/signoff/antenna-$name.seconds
-  ( local start=$(date +%s)
-    scripts/strict_antenna.sh "$@" > build/signoff/step_antenna-$name.log 2>&1
-    echo $? > build/signoff/antenna-$name.status
-    echo $(( $(date +%s) - start )) > build/signoff/antenna-$name.seconds ) &
+  background antenna-$name scripts/strict_antenna.sh "$@"
+}
+
+# The kit's decks around the kit's macros of one GDS (as make kit-drc-engine, kit-drc-top and
+# kit-drc-eco run them, without make, which would check stamps beside the foreground steps). At the top
+# only its own memories: the engine's are checked in the engine's GDS.
+kit_drc() {
+  local name=$1 gds=$2 top=$3 out=$4
+  shift 4
+  background kit-drc-$name python3 scripts/kit_drc.py $gds $top build/kit_drc/$out --jobs 3 "$@"
 }
 
 collect() {
   local name=$1
-  local status=$(cat build/signoff/antenna-$name.status 2>/dev/null || echo missing)
-  local seconds=$(cat build/signoff/antenna-$name.seconds 2>/dev/null || echo -)
-  printf 'antenna-%s\t%s\t%s\n' $name "$([ "$status" = 0 ] && echo pass || echo "fail $status")" $seconds >> $steps
-  tail -3 build/signoff/step_antenna-$name.log
+  local status=$(cat build/signoff/$name.status 2>/dev/null || echo missing)
+  local seconds=$(cat build/signoff/$name.seconds 2>/dev/null || echo -)
+  printf '%s\t%s\t%s\n' $name "$([ "$status" = 0 ] && echo pass || echo "fail $status")" $seconds >> $steps
+  tail -3 build/signoff/step_$name.log
   [ "$status" = 0 ] || failed=1
 }
+
+# The bad-input case of the kit's decks around the kit's macros, beside the engine's build.
+background kit-drc-case make kit-drc-case
 
 # ENGINE
 step build-engine make gds-engine views-engine clock-engine
 step route-gate-engine tools/route_gate.sh build/savu_engine/8_global_route.log
 step floorplan-engine make check-engine
 antenna engine savu_engine
+kit_drc engine build/savu_engine/final.gds savu_engine savu_engine
 step signoff-engine signoff run signoff/savu_engine.toml -j 8 --record
 step signoff-engine-bist signoff run signoff/savu_engine_bist.toml --only power,ir -j 8 --out build/signoff/savu_engine_bist.power
 step scan-engine make scan-engine
@@ -78,6 +98,7 @@ step sync-stage-case make sync-stage-case
 step picture-sync make picture-sync
 step floorplan-sync make check-eco
 antenna sync savu_tf_sync build/savu_tf_sync/final.gds savu_tf
+kit_drc sync build/savu_tf_sync/final.gds savu_tf savu_tf_sync --direct
 
 step signoff-sync signoff run signoff/savu_tf_sync.toml -j 8 --record
 step signoff-sync-bist make signoff-eco-bist
@@ -99,6 +120,7 @@ step handoff make handoff
 # Release 1.1's top and release 1.2's ECO, each with its sign-off runs, own checks and hand-off.
 if [ $earlier -eq 1 ]; then
   antenna top savu_tf
+  kit_drc top build/savu_tf/final.gds savu_tf savu_tf --direct
   step signoff-top signoff run signoff/savu_tf.toml -j 8 --record
   step signoff-top-bist signoff run signoff/savu_tf_bist.toml --only power,ir -j 8 --out build/signoff/savu_tf_bist.power
   step scan-top make scan-top
@@ -108,6 +130,7 @@ if [ $earlier -eq 1 ]; then
   step release-top signoff run signoff/savu_tf.toml -j 8 --release --out build/signoff/savu_tf.release
   step handoff-top make handoff-top
   antenna eco savu_tf_eco build/savu_tf_eco/final.gds savu_tf
+  kit_drc eco build/savu_tf_eco/final.gds savu_tf savu_tf_eco --direct
   step picture-eco make picture-eco
   step floorplan-eco make ECO_LEVEL=savu_tf_eco check-eco
   step views-eco make ECO_LEVEL=savu_tf_eco views-eco
@@ -122,11 +145,16 @@ if [ $earlier -eq 1 ]; then
 fi
 
 wait
-collect engine
-collect sync
+collect kit-drc-case
+collect antenna-engine
+collect kit-drc-engine
+collect antenna-sync
+collect kit-drc-sync
 if [ $earlier -eq 1 ]; then
-  collect top
-  collect eco
+  collect antenna-top
+  collect kit-drc-top
+  collect antenna-eco
+  collect kit-drc-eco
 fi
 
 column -t -s $'\t' $steps
