@@ -546,10 +546,11 @@ engines above it and two below it. Coordinates are estimates.
 Spine
 ~~~~~
 
-The two macro rows stand back to back with their pins facing outward into a
-logic channel of about 50 µm on each side. The spine is 2,164 − 2 x 888 =
-388 µm high, of which the rows take 2 x 136.97 = 274 µm and the channels
-about 57 µm each. A channel holds only what must sit at macro or engine pins:
+The two macro rows stand back to back, 2.10 µm apart, with their pins facing
+outward into a logic channel of about 50 µm on each side.
+The spine is 2,164 − 2 x 888 = 388 µm high, of which the rows take 2 x
+136.97 = 274 µm and the channels about 57 µm each. A channel holds only what
+must sit at macro or engine pins:
 
 - read data flops and write-side registers of the bins and the FIFO,
 - BIST collars and hold buffers,
@@ -559,6 +560,20 @@ Each channel lies against the pin edges of two engines, so the bucket and
 track buses stay short. Bin read data for the far side and the FIFO halves
 cross the spine through the gaps between macros. Repeater registers and lanes
 are held near their engines by region constraints.
+
+The memories' edges away from their pins carry NWell and Metal4 up to the
+macro boundary and Metal2 within 0.03 µm of it, so rows that abut break the
+kit's NWell and Metal2 spacing (rules NW.b and M2.b of the kit's design
+rules). The seam between the rows is the fewest horizontal track steps (5 x
+0.42 µm) that clear the NWell spacing between nets (1.8 µm, rule NW.b1),
+which clears every metal spacing too. It lies inside both rows' 6 µm halos,
+so no cell or row stands in it, and it is blocked on Metal1 to Metal4, so no
+wire runs in it either, as none did between abutted rows. The south row
+keeps its place and the north row moves up by the seam, since the south
+channel is the more crowded (``runs/30_spine_seam.rst``). Sign-off's DRC
+takes the kit's memories as black boxes and passed the abutted rows;
+``scripts/kit_drc.py`` runs the kit's main and extra decks on a window
+around each memory, with its layout, at both levels.
 
 Over a memory only TopMetal1 runs north to south, about one track in each
 7.2 µm gcell, so every other crossing of the spine needs a gap. The bucket

@@ -45,7 +45,7 @@ set memory_area [expr {[llength $memories] * $memory_width * $memory_height}]
 set engine_area [expr {4 * $engine_width * $engine_height}]
 set needed [expr {($cell_area + $memory_area) / $utilization}]
 set least_width [expr {(2 * $engine_width + $engine_channel + $core_margin) / (1.0 - $keep_out_width_share) + $core_margin}]
-set least_height [expr {2 * $engine_height + 2 * $memory_height + 2 * $core_margin + 100.0}]
+set least_height [expr {2 * $engine_height + 2 * $memory_height + $spine_seam + 2 * $core_margin + 100.0}]
 set die_width [tcl::mathfunc::max $least_width [expr {$least_height * $die_aspect}]]
 set low $die_width
 set high [expr {2.0 * $die_width}]
@@ -105,19 +105,25 @@ foreach y [list $upper_y $lower_y] {
 }
 
 # SPINE
-# Two rows of memories back to back in the middle: the north row flipped with its pins up, the south
-# row with its pins down, each facing a logic channel along the engines' pin edges.
+# Two rows of memories back to back in the middle, a seam apart: the north row flipped with its pins up,
+# the south row with its pins down, each facing a logic channel along the engines' pin edges.
 set spine_bottom [expr {$lower_y + $engine_height}]
 set spine_top $upper_y
 set middle_y [snap [expr {($spine_bottom + $spine_top) / 2}] 3.78 $core_bottom]
 set north_row [spine_row north]
 set south_row [spine_row south]
+set north_y [expr {$middle_y + $spine_seam_north}]
+set south_y [expr {$north_y - $spine_seam - $memory_height}]
 set spare [expr {$core_right - $core_left - 4 * $memory_width}]
 set x $core_left
 foreach north $north_row south $south_row share [lrange $spine_gap_shares 0 3] {
   set x [snap [expr {$x + $share * $spare}] 0.48 $core_left]
-  place_fixed_macro $north $x $middle_y MX
-  place_fixed_macro $south $x [expr {$middle_y - $memory_height}] R0
+  place_fixed_macro $north $x $north_y MX
+  place_fixed_macro $south $x $south_y R0
+  # The seam takes no wire on the memories' own layers, as abutted rows left none.
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    block_layer [[ord::get_db_tech] findLayer $layer] [list $x [expr {$south_y + $memory_height}] [expr {$x + $memory_width}] $north_y]
+  }
   set x [expr {$x + $memory_width}]
 }
 foreach memory $memories {
@@ -151,8 +157,8 @@ foreach engine $engines k {0 1 2 3} {
 # pin beside u_bin0 had to climb the narrow first gap to its channel.
 set north_links [port_names hit0_* hit1_* hit2_*]
 set south_links [port_names hit3_* hit4_* hit5_*]
-set north_channel_bottom [expr {$middle_y + $memory_height + $macro_halo}]
-set south_channel_top [expr {$middle_y - $memory_height - $macro_halo}]
+set north_channel_bottom [expr {$north_y + $memory_height + $macro_halo}]
+set south_channel_top [expr {$south_y - $macro_halo}]
 set_io_pin_constraint -pin_names $north_links -region left:[format %.2f $north_channel_bottom]-[format %.2f [expr {$spine_top + 150}]]
 set_io_pin_constraint -pin_names $south_links -region left:[format %.2f [expr {$spine_bottom - 150}]]-[format %.2f $south_channel_top]
 set_io_pin_constraint -pin_names [port_names trk_*] -region right:[format %.2f $spine_bottom]-[format %.2f [expr {$keep_out_bottom - 20}]]

@@ -16,6 +16,18 @@ set die_aspect 1.5
 set core_margin 10.0
 set engine_channel 40.0
 set macro_halo 6.0
+# Space between the spine's two rows of memories, which face each other with their edges away from
+# the pins. There the memories draw NWell and Metal4 up to their boundary and Metal2 within 0.03 um
+# of it, so rows that abut break the kit's NWell and Metal2 spacing (rules NW.b and M2.b). The seam is
+# the fewest horizontal track steps (5 x 0.42 um) that clear the NWell spacing between nets (1.8 um,
+# rule NW.b1), which clears every metal spacing too; both rows' halos cover it, and the floorplan
+# blocks it on the memories' own layers.
+set spine_seam 2.10
+# Part of the seam by which the north row moves up from the spine's middle; the south row moves down by
+# the rest. The south channel is the more crowded: a seam of one row height taken from it left the
+# first global route 27 gcell edges short of tracks (43 with the seam blocked), taken from the north
+# channel 1 with the seam blocked, and this seam from the north channel none (runs/30_spine_seam.rst).
+set spine_seam_north 2.10
 set read_strip 15.0
 # The legalizer keeps every other cell out of a region, so the repeater strips are only as deep as their
 # registers need, and the channels stay free for the logic.

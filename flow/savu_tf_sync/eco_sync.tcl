@@ -70,6 +70,23 @@ proc tree_root {net} {
   return $net
 }
 
+# The first cell that drives a net through repeaters, or nothing where the chain starts at a port.
+proc source_of {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc move_pin {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -208,16 +225,16 @@ proc move_resets {reference patterns target count} {
 
 # NETS OF THE START DESIGN
 # The register reset's tree starts at its test-mode mux, whose select is test_mode or its complement:
-# the input that the synchronizer drives tells which. The main reset is taken from the leaf of its tree
-# at the image request's synchronizer, beside the new flops.
+# the input that the synchronizer drives, directly or through repair buffers, tells which. The main
+# reset is taken from the leaf of its tree at the image request's synchronizer, beside the new flops.
 set register_reset_root [tree_root [pin_net u_cfg_sync.status_acknowledge\$_DFFE_PP0P_ RESET_B]]
 set reset_mux [driver_of $register_reset_root]
 set test_select [[$reset_mux findITerm S] getNet]
 set register_sync_flop [find_cell u_rst_sync_reg.stage2\$_DFF_PN0_]
-if {[driver_of [[$reset_mux findITerm A0] getNet]] eq $register_sync_flop} {
+if {[source_of [[$reset_mux findITerm A0] getNet]] eq $register_sync_flop} {
   set synchronized_input A0
   set pin_input A1
-} elseif {[driver_of [[$reset_mux findITerm A1] getNet]] eq $register_sync_flop} {
+} elseif {[source_of [[$reset_mux findITerm A1] getNet]] eq $register_sync_flop} {
   set synchronized_input A1
   set pin_input A0
 } else {
