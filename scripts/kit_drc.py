@@ -9,7 +9,9 @@ kit's run_drc.py, without density rules, which only hold over a whole die.
 
 A window is the macro's box grown by BAND um on every side; the clip is the window grown by CONTEXT um
 more, the border that the kit's deck gives its own tiles, and markers wholly in that border are cut
-edges and are not counted. Markers of the macro's own layout, found by the same decks on the macro
+edges and are not counted. The clip holds the top's own shapes cut at its edge and every instance that
+reaches into it whole, so that the macro keeps the hierarchy that it has alone (a clip that cut cells
+into variants gave the extra rules' M2.c1 inside the memory, which the memory alone does not give). Markers of the macro's own layout, found by the same decks on the macro
 alone in each rotation and mirror that it is placed in, are counted apart as the kit's. Every other
 marker in a window fails the check, and so does a run that did not finish every table, a report that
 the script cannot read or place, or a GDS with no kit macro. With --direct only the macros placed in
@@ -35,6 +37,8 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 TABLE_FOLDERS = ["feol", "beol", "forbidden", "geometry", "pin"]
+# Margin in um of the flat cut on which each marker of the deep run is confirmed.
+CONFIRM = 10.0
 
 
 def kit_drc_dir():
@@ -85,12 +89,34 @@ def orientation_name(trans):
     return f"r{round(trans.angle) % 360}{'m' if trans.is_mirror() else ''}"
 
 
-def write_clip(layout, top, box, name, path):
-    index = layout.clip(top.cell_index(), box)
-    layout.rename_cell(index, name)
+def write_clip(layout, top, box, name, path, pattern):
+    """A window of the top cell in a cell of its own: the top's own shapes cut at the box, and each
+    instance that reaches into the box whole, so that a macro's layout keeps its own hierarchy, as on
+    the macro alone. A large instance that crosses the box's edge and is no kit macro (a block) is cut
+    at it instead."""
+    clip = layout.create_cell(name)
+    region = db.Region(db.DBox(box.left, box.bottom, box.right, box.top).to_itype(layout.dbu))
+    for layer in layout.layer_indexes():
+        shapes = top.shapes(layer)
+        if shapes.is_empty():
+            continue
+        clip.shapes(layer).insert(db.Region(shapes) & region)
+        for shape in shapes.each_overlapping(region.bbox()):
+            if shape.is_text():
+                clip.shapes(layer).insert(shape)
+    for inst in top.each_overlapping_inst(region.bbox()):
+        placed = inst.bbox()
+        whole = fnmatch.fnmatchcase(layout.cell(inst.cell_index).name, pattern)
+        if whole or placed.inside(region.bbox()) or placed.width() * placed.height() * layout.dbu ** 2 < 1000.0:
+            clip.insert(inst.cell_inst)
+        else:
+            inner = inst.cell_inst.trans.inverted() * region.bbox() if not inst.is_complex() else \
+                inst.cell_inst.cplx_trans.inverted() * region.bbox()
+            part = layout.clip(inst.cell_index, inner)
+            clip.insert(db.CellInstArray(part, inst.cell_inst.cplx_trans if inst.is_complex() else inst.cell_inst.trans))
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
-    options.select_cell(index)
+    options.select_cell(clip.cell_index())
     layout.write(str(path), options)
 
 
@@ -104,12 +130,13 @@ def write_alone(layout, cell, trans, name, path):
     layout.write(str(path), options)
 
 
-def run_decks(gds, topcell, run_dir, mp, deck_dir):
-    """One run of both decks on one GDS; returns (problems, report path)."""
+def run_decks(gds, topcell, run_dir, mp, deck_dir, mode="deep"):
+    """One run of both decks on one GDS, in the decks' deep or flat mode; returns (problems, report
+    path)."""
     run_dir.mkdir(parents=True, exist_ok=True)
     command = [os.environ.get("PYTHON_EXE", sys.executable), str(deck_dir / "run_drc.py"),
                f"--path={gds}", f"--topcell={topcell}", f"--run_dir={run_dir}", f"--mp={mp}",
-               "--no_density", "--density_thr=1"]
+               "--no_density", "--density_thr=1", f"--run_mode={mode}"]
     with open(run_dir / "run.log", "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=run_dir)
     problems = []
@@ -174,6 +201,35 @@ def read_markers(report, topcell):
     return markers
 
 
+def write_confirmation(clip_gds, clip_name, boxes, margin, name, path):
+    """The clip's shapes within margin um of the given marker boxes, flattened, in a cell of its own."""
+    layout = db.Layout()
+    layout.read(str(clip_gds))
+    top = layout.cell(clip_name)
+    area = db.Region()
+    for box in boxes:
+        area.insert(box.enlarged(margin, margin).to_itype(layout.dbu))
+    area.merge()
+    cut = layout.create_cell(name)
+    for layer in layout.layer_indexes():
+        shapes = db.Region()
+        for part in area.each():
+            found = db.Region(top.begin_shapes_rec_touching(layer, part.bbox()))
+            shapes.insert(found & db.Region(part))
+        shapes.merge()
+        cut.shapes(layer).insert(shapes)
+        for part in area.each():
+            texts = top.begin_shapes_rec_touching(layer, part.bbox())
+            while not texts.at_end():
+                if texts.shape().is_text() and part.bbox().contains(texts.trans() * texts.shape().text.position()):
+                    cut.shapes(layer).insert(texts.shape().text.transformed(texts.trans()))
+                texts.next()
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.select_cell(cut.cell_index())
+    layout.write(str(path), options)
+
+
 def same_box(a, b, tolerance=0.002):
     return (abs(a.left - b.left) <= tolerance and abs(a.bottom - b.bottom) <= tolerance
             and abs(a.right - b.right) <= tolerance and abs(a.top - b.top) <= tolerance)
@@ -223,7 +279,7 @@ def main():
         name = f"clip_{k:02d}"
         path = out / "clips" / f"{name}.gds"
         path.parent.mkdir(parents=True, exist_ok=True)
-        write_clip(layout, top, clip, name, path)
+        write_clip(layout, top, clip, name, path, args.pattern)
         windows.append((name, f"{cell.name}_{orientation_name(trans)}", trans, window))
         runs[("clip", name)] = (path, name, out / "clips" / name)
     with open(out / "windows.txt", "w") as listing:
@@ -269,6 +325,42 @@ def main():
                 kits += 1
                 continue
             counted.setdefault((rule, box.left, box.bottom, box.right, box.top), (rule, box, name, macro))
+
+    # The decks' deep mode gave markers inside the memories that the same decks do not give on the
+    # memory alone, nor flat on a cut of that place. Each marker is therefore confirmed on a flat cut of
+    # its clip within CONFIRM um of it, in the decks' flat mode: it counts if any marker there touches
+    # it, of any rule, since a cut can break the nets that tell NW.b from NW.b1.
+    unconfirmed = {}
+    by_clip = {}
+    for key, (rule, box, name, macro) in counted.items():
+        by_clip.setdefault(name, []).append(key)
+    confirmations = {}
+    for name, keys in by_clip.items():
+        cut = f"confirm_{name}"
+        path = out / "confirm" / f"{cut}.gds"
+        path.parent.mkdir(parents=True, exist_ok=True)
+        write_confirmation(runs[("clip", name)][0], name, [counted[k][1] for k in keys], CONFIRM, cut, path)
+        confirmations[name] = (path, cut, out / "confirm" / cut)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(run_decks, gds, cut, run_dir, args.mp, deck_dir, "flat"): name
+                   for name, (gds, cut, run_dir) in confirmations.items()}
+        for future in concurrent.futures.as_completed(futures):
+            name = futures[future]
+            problems, report = future.result()
+            for problem in problems:
+                print(f"kit_drc: confirm_{name}: {problem}")
+                failed = True
+            if report is None:
+                continue
+            flat = [b for _, b in read_markers(report, confirmations[name][1])]
+            for key in by_clip[name]:
+                box = counted[key][1].enlarged(0.005, 0.005)
+                if not any(b.right >= box.left and b.left <= box.right and b.top >= box.bottom and b.bottom <= box.top
+                           for b in flat):
+                    unconfirmed[key] = counted.pop(key)
+    for rule, box, name, macro in unconfirmed.values():
+        print(f"kit_drc: not counted, no marker on the flat cut: {rule} ({box.left:.3f}, {box.bottom:.3f}) in {name}")
+
     with open(out / "markers.txt", "w") as listing:
         for rule, box, name, macro in counted.values():
             listing.write(f"{rule} ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um, {name} at {macro}\n")
@@ -278,7 +370,8 @@ def main():
     for rule, boxes in sorted(rules.items()):
         places = "; ".join(f"({b.left:.3f}, {b.bottom:.3f})" for b in boxes[:3])
         print(f"kit_drc: {rule}: {len(boxes)} markers, at {places}{' and more' if len(boxes) > 3 else ''}")
-    print(f"kit_drc: {len(windows)} windows, {kits} markers of the kit's own layout not counted, {len(counted)} counted")
+    print(f"kit_drc: {len(windows)} windows, {kits} markers of the kit's own layout and {len(unconfirmed)} not on "
+          f"the flat cut not counted, {len(counted)} counted")
     if counted or failed:
         print("kit_drc: FAIL")
         return 1
