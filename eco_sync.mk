@@ -83,8 +83,15 @@ $(SYNC_TOP)/eco_area.png: $(SYNC_TOP)/final.def scripts/eco_picture.py
 	cat $(SYNC_ADDED) > $(SYNC_TOP)/reports/added.txt
 	echo "$(TOP_LEFS)" | python3 scripts/eco_picture.py $< $(SYNC_TOP)/reports/added.txt $@
 
-.PHONY: picture-sync
+.PHONY: picture-sync picture-seam
 picture-sync: $(SYNC_TOP)/eco_area.png
+
+# PICTURE OF THE SPINE SEAM
+# NWell, Metal2, Metal4 and Metal5 where the first column of the spine's memory rows face each other.
+$(SYNC_TOP)/seam.png: $(SYNC_TOP)/final.gds scripts/gds_picture.py
+	python3 scripts/gds_picture.py $< savu_tf 50 1186 80 1203 $@
+
+picture-seam: $(SYNC_TOP)/seam.png
 
 # BAD-INPUT CASE OF THE STAGE'S OWN CHECK
 # A copy of the stage that moves one start cell by one site must fail at its own check of the start
