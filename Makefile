@@ -200,24 +200,39 @@ level_sdcs = $(foreach mode,$(MODES),build/$(1)/sdc/$(mode).sdc)
 # stays handoff-top.
 handoff: handoff-engine handoff-eco
 
-# The timer writes each mode's constraints as it read them on the routed layout. The sessions run one
-# after another, because each writes the patched SRAM view into the level's kit folder.
+# The timer writes each mode's constraints as it read them on the routed layout, with the parasitics of
+# a sign-off run of the level (the third argument, a folder under build/signoff): the engine's own
+# run, and for release 1.1's top, which make signoff signs off only with --earlier but whose written
+# SDCs the engine budgets read, a parasitics-only run of its own. The sessions run one after another,
+# because each writes the patched SRAM view into the level's kit folder.
+signoff_spefs = $(foreach corner,$(CORNERS),build/signoff/$(1)/parasitics/$(corner).spef)
+
 define handoff_sdc_rules
 build/$(1)/sdc.stamp: build/$(1)/final.odb flow/handoff_sdc.tcl $(FLOW_LIB) flow/$(1)/setup.tcl \
-  $(foreach mode,$(MODES),constraints/$(1)/$(mode).sdc) constraints/margins.tcl FORCE
+  $(foreach mode,$(MODES),constraints/$(1)/$(mode).sdc) constraints/margins.tcl $(call signoff_spefs,$(3)) FORCE
 	$$(call stamp)
 
 $(foreach mode,$(MODES),build/$(1)/sdc/$(mode).written.sdc) &: build/$(1)/sdc.stamp $(2)
 	mkdir -p build/$(1)/sdc
-	$(foreach mode,$(MODES),MODE=$(mode) $$(call pnr_views_stage,$(1),flow/handoff_sdc.tcl,build/$(1)/sdc/$(mode))
+	$(foreach mode,$(MODES),MODE=$(mode) SIGNOFF_PARASITICS=build/signoff/$(3)/parasitics \
+	  $$(call pnr_views_stage,$(1),flow/handoff_sdc.tcl,build/$(1)/sdc/$(mode))
 	)
 
 build/$(1)/sdc/%.sdc: build/$(1)/sdc/%.written.sdc constraints/$(1)/%.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py constraints/$(1)/$$*.sdc $$< $$@
 endef
 
-$(eval $(call handoff_sdc_rules,savu_engine,$(ENGINE_ALL_VIEWS)))
-$(eval $(call handoff_sdc_rules,savu_tf,$(TOP_VIEWS)))
+$(eval $(call handoff_sdc_rules,savu_engine,$(ENGINE_ALL_VIEWS),savu_engine))
+$(eval $(call handoff_sdc_rules,savu_tf,$(TOP_VIEWS),savu_tf.parasitics))
+
+# Release 1.1's top's extraction by sign-off, in a folder of its own, redone when its inputs change.
+$(TOP)/signoff_parasitics.stamp: build/savu_tf/synth.v $(TOP)/final.def $(TOP)/final.gds $(ENGINE_ALL_VIEWS) \
+  $(ENGINE)/final.gds signoff/savu_tf.toml signoff/savu_tf.limits.toml signoff/savu_tf.sources.toml design.json \
+  $(foreach mode,$(MODES),constraints/savu_tf/$(mode).sdc) constraints/margins.tcl FORCE
+	$(call stamp)
+
+$(call signoff_spefs,savu_tf.parasitics) &: $(TOP)/signoff_parasitics.stamp
+	signoff run signoff/savu_tf.toml --only parasitics -j 8 --out build/signoff/savu_tf.parasitics
 
 sdc-engine: $(call level_sdcs,savu_engine)
 sdc-top: $(call level_sdcs,savu_tf)

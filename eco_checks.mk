@@ -61,16 +61,18 @@ $(ECO_SCAN_CHAINS): $(CHECK_TOP)/scan_chains.stamp
 scan-chains-eco: $(ECO_SCAN_CHAINS)
 
 # WRITTEN CONSTRAINTS
-# The timer writes each mode's constraints as it read them on the ECO's routed layout, one session after
-# another, and the reasons of the source's exceptions are carried into them.
+# The timer writes each mode's constraints as it read them on the ECO's routed layout, with the
+# parasitics of the ECO's sign-off run, one session after another, and the reasons of the source's
+# exceptions are carried into them.
 $(CHECK_TOP)/sdc.stamp: $(CHECK_TOP)/final.odb flow/handoff_sdc.tcl $(FLOW_LIB) $(CHECK_SETUP) \
-  $(foreach mode,$(MODES),constraints/savu_tf/$(mode).sdc) constraints/margins.tcl FORCE
+  $(foreach mode,$(MODES),constraints/savu_tf/$(mode).sdc) constraints/margins.tcl $(call signoff_spefs,$(ECO_RUN)) FORCE
 	$(call stamp)
 
 define eco_sdc_rules
 $(foreach mode,$(MODES),$(CHECK_TOP)/sdc/$(mode).written.sdc) &: $(CHECK_TOP)/sdc.stamp $(ECO_VIEWS)
 	mkdir -p $(CHECK_TOP)/sdc
-	$(foreach mode,$(MODES),MODE=$(mode) $$(call pnr_views_stage,$(ECO_LEVEL),flow/handoff_sdc.tcl,$(CHECK_TOP)/sdc/$(mode))
+	$(foreach mode,$(MODES),MODE=$(mode) SIGNOFF_PARASITICS=build/signoff/$(ECO_RUN)/parasitics \
+	  $$(call pnr_views_stage,$(ECO_LEVEL),flow/handoff_sdc.tcl,$(CHECK_TOP)/sdc/$(mode))
 	)
 endef
 

@@ -12,7 +12,10 @@ ROOT = Path(__file__).resolve().parent.parent
 MODES = ["func", "bist", "shift"]
 CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 # The written SDC takes its port budgets' reference register over all three corners, where sign-off
-# takes one at each corner alone. Port paths at the fast corner moved by up to 9 ps for that reason.
+# takes one at each corner alone. On the sign-off extraction of release 1.4's top the clock pin
+# nearest the mean at every corner, a memory's, lies 7.5 ps from the slow corner's mean and 6.7 ps
+# from the fast one's, and the top's port paths at the fast corner read back 6.7 ps from sign-off's
+# for that reason (runs/30_spine_seam.rst).
 TOLERANCE = 0.010
 
 
