@@ -342,3 +342,38 @@ same name, give the repaired design.
        register side's acknowledge differs from the request;
        `test=crossings` asserts `rst_n` at 400 times across the handshake
      - pass
+
+Release 1.4: spine seam
+-----------------------
+
+L1 is a fault of the top's layout in releases 1.1 to 1.3, which sign-off's
+DRC passed: it takes the kit's memories as black boxes and does not hold
+their own shapes against their neighbours. The kit's decks, run on windows
+of the GDS with the memories' layout in them, show it. Release 1.4 lays out
+the top again with the fix, and applies both ECOs to it as before; the
+Savu-TF plan, section "Spine", gives the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The spine's two rows of memories abutted along the edges away from
+       their pins, where each memory draws NWell and Metal4 up to its
+       boundary and Metal2 within 0.03 µm of it. The kit's decks find the
+       NWell (NW.b) and Metal2 (M2.b) spacing broken along every one of the
+       four column pairs.
+     - high
+     - The rows stand 2.10 µm apart, the fewest horizontal track steps over
+       the NWell spacing between nets (1.8 µm, NW.b1), and the seam is
+       blocked on Metal1 to Metal4.
+     - ``scripts/kit_drc.py`` on the engine's and release 1.4's GDS (the
+       kit's main and extra decks around each memory), with its bad-input
+       case of two abutted memories (``make kit-drc-case``)
+     - pass

@@ -12,10 +12,74 @@ derived in the Savu-TF plan.
 Figures below come from the clean-checkout run of release 1.1
 (``runs/25_shift_reset.rst``), unless a section names another run.
 
+Release 1.4
+-----------
+
+Release 1.4 is the release to integrate. It is release 1.3's design with
+the spine's two rows of memories 2.10 µm apart (the Savu-TF plan, section
+"Spine"): the top is laid out again from its floorplan and both ECOs are
+applied to it as before. For integration it differs from release 1.3 in
+these points:
+
+- The outline, the keep-out, the engines, the south row of memories and
+  every other macro keep their places; the north row stands 2.10 µm higher.
+  Every port keeps its edge and its region, but the ports' positions are
+  new, so the chip takes the top's LEF, GDS and the other views from this
+  release's hand-off (``make handoff``, ``build/handoff/savu_tf_sync/``).
+- The scan chains keep their ports; the top's `clk` chains hold at most
+  792 flops and the `reg_clk` chain 474, as in release 1.3, but the chains
+  are stitched by location on the new placement, so the order of the flops
+  is new, and the hand-off's scan chain description gives it.
+- The timing, drop, budget and clock figures below replace release 1.3's.
+  The other sections give release 1.1's figures.
+
+The figures come from the clean-checkout run of ``runs/30_spine_seam.rst``
+(``bab69e1``). The top's own sign-off gives setup +0.430 ns (func and
+bist, slow) and +0.171 ns of recovery in shift, and hold +0.134 ns (func
+and bist, fast) and +0.126 ns in shift (fast). Flat timing across the
+hierarchy gives, in ns:
+
+======  ======  =====  =====  ==================
+Mode    Corner  Setup  Hold   Top's own sign-off
+======  ======  =====  =====  ==================
+func    slow    0.389  0.336  0.430 / 0.406
+func    fast    2.747  0.117  2.785 / 0.134
+bist    slow    0.389  0.336  0.430 / 0.406
+bist    fast    2.747  0.117  2.785 / 0.134
+shift   slow    0.171  0.336  0.171 / 0.383
+shift   fast    4.381  0.117  4.381 / 0.126
+======  ======  =====  =====  ==================
+
+The written SDCs of release 1.4's top read back within 6.7 ps of its
+sign-off figures. Their port budgets count from a memory's clock pin
+(``u_bin3.u_sram.u_macro/A_CLK``), the pin whose arrival lies nearest the
+mean at all three corners on sign-off's extraction, where sign-off itself
+picks one register at each corner. The top's static drop is 0.342% on VDD and 0.327% on
+VSS in functional mode, and 0.349% and 0.335% in BIST mode. `clk` port skew
+at the slow corner is 0.058 ns and `reg_clk`'s 0.037 ns. Flat timing (slow
+corner, func) gives `clk` to all 20,447 registers of both levels 3.218 to
+3.386 ns after its pin (spread 0.168 ns), the 6,315 top registers 3.236 to
+3.386 ns, each engine's 3,533 registers within 0.149 ns and the 16 top
+SRAMs within 0.091 ns; `reg_clk` reaches its 474 registers 1.004 to 1.064 ns
+after its pin. The shift-mode reset reaches `u_engine0`'s registers with
++0.500 ns to spare in flat timing.
+
+Measured as in "Budgets" below (``make budgets-eco``), release 1.4's top
+reaches the engines' `clk` pins 1.917 to 2.131 ns after its own at the slow
+corner in func and 0.759 to 0.841 ns at the fast one, about 0.2 and 0.07 ns
+earlier than release 1.3's. The top side of `scan_in` and `scan_out`
+exceeds the split by 0.412 and 0.526 ns in func and bist, which the engine's
+own margins (1.548 and 0.434 ns) cover; `bist_fail` leaves the top 0.188 ns
+of its share, and the least hold margin outside the engine is 54 ps
+(`bkt_data`). ``make handoff`` gives these budgets in
+``build/handoff/savu_tf_sync/budgets/``, and the engine's own folder those
+measured on the top of release 1.1's flow, which now carries the seam too.
+
 Release 1.3
 -----------
 
-Release 1.3 is the release to integrate. It is release 1.1 with the counter
+Release 1.4 replaces release 1.3's layout, which breaks the kit's spacing
+rules at the spine (the Savu-TF design review, L1). Release 1.3 is release 1.1 with the counter
 clear of release 1.2 (Savu-TF interface, section "Counter clear (release
 1.2)") and the repaired crossings between the register and the main domain
 (section "Resets"), each added to the routed top as an ECO, release 1.3's on

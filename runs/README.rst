@@ -280,3 +280,12 @@ router's, DRC the router's count. Area is kit cells and macros in um2.
      - none short of tracks (incremental)
      - 0 router, 0 DRC
      - 739,511 cells (ECO), 770,133 macros
+   * - 30_spine_seam
+     - both, top (ECO)
+     - release 1.4: the spine's memory rows 2.10 um apart, blocked on Metal1 to Metal4, after the kit's decks found NW.b and M2.b broken where they abutted (100 markers on release 1.3's GDS, which sign-off had passed); the top laid out again, both ECOs applied; the written SDCs' port reference picked on sign-off's parasitics after a clean-checkout run of e453d57 failed only its readback (14.4 ps); clean-checkout make signoff of bab69e1: engine and release 1.4 SIGNOFF PASS, each plain and under the release bars, every own check with the kit DRC check at both levels, and the hand-off (readback within 6.7 ps)
+     - +0.389 engine, +0.430 top 1.4 (+0.171 shift recovery), +0.171 flat (shift)
+     - 0
+     - +0.070 engine, +0.126 top 1.4, +0.117 flat
+     - none short of tracks
+     - 0 router, 0 DRC
+     - 735,570 cells (ECO), 770,133 macros

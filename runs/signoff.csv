@@ -53,16 +53,16 @@ savu_tf_sync,bench_bist_cycles,5144
 savu_tf_sync,bench_cycles_per_bucket,6.98
 savu_tf_sync,bench_engine_bucket_cycles,81
 savu_tf_sync,bench_full_cycles_per_bucket,21.81
-savu_tf_sync,cell_area_um2,739511
+savu_tf_sync,cell_area_um2,735570
 savu_tf_sync,core_area_um2,8.42547e+06
 savu_tf_sync,die_area_um2,8.54441e+06
 savu_tf_sync,excepted_endpoints,11408
 savu_tf_sync,exceptions,23
-savu_tf_sync,hold_slack_ns,0.1299
+savu_tf_sync,hold_slack_ns,0.12644
 savu_tf_sync,max_delays_ns,7.4
 savu_tf_sync,period_ns,7.407
-savu_tf_sync,power_mw,148.806
-savu_tf_sync,setup_slack_ns,0.496287
+savu_tf_sync,power_mw,148.134
+savu_tf_sync,setup_slack_ns,0.170513
 savu_tf_sync,synth_cells,27564
 savu_tf_sync,timed_endpoints,59637
-savu_tf_sync,wire_length_um,4.95393e+06
+savu_tf_sync,wire_length_um,4.99645e+06
