@@ -1,5 +1,5 @@
 30: release 1.4, the spine's memory rows set apart, signed off in one clean-checkout make signoff
-================================================================================================
+=================================================================================================
 
 Stage reached: the kit's DRC decks, run on windows around each kit memory
 of release 1.3's GDS, break NW.b and M2.b along the whole seam where the
